@@ -1,0 +1,67 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by reading concrete cases through it and recomputing its
+budgets. A second reading of the plan and the requirements added cases S1 to S5. Each row gives the failing
+case, its severity, the fix that the design carries (or the reason for none) and the bench run or flow report
+that covers it. Bench runs are named as in tb/README.rst.
+
+=====  ===================================================  ========  ===========================================  ==============================
+item   failing case                                         severity  fix                                          covered by
+=====  ===================================================  ========  ===========================================  ==============================
+R1     Settings are global while two candidates are in      serious   Pool settings can only change while           bench ``settings``, ``covers``
+       flight. Writing the next candidate's size while                ``ENABLE`` is 0 and the core is idle, else
+       one decodes breaks passes 2 and 3 of the first,                SLVERR. The slot number comes with the
+       and a slot change moves the DMRS seed.                         data (S2).
+R2     Without the input bit interleaver and the 24 ones    serious   TS 38.212 chain with I_IL = 1 and CRC24C      model self-test, bench
+       ahead of the CRC, a standard SCI never passes, and             over 24 ones and the payload. Every path's    ``zero``
+       an all-zero candidate decodes as a valid zero                  CRC is checked after the last leaf.
+       payload.
+R3     A fixed LLR shift loses a candidate 24 dB below      serious   Per-candidate exponent from the leading one   bench ``levels``
+       another: its LLRs round to 0.                                  of the largest sample, used by the estimate
+                                                                      and the demapper, with a software offset.
+R4     Framing errors have no outcome: an early TLAST       serious   One result per TLAST, beats past the count    bench ``framing``, ``resets``
+       decodes stale REs, a late one shifts every later               dropped, a count mismatch gives passes 0,
+       candidate.                                                     a sticky status bit and an interrupt.
+R5     Idle paths take part in the first sorts as copies    serious   A valid bit leads the sort key, and only      bench ``ties``, mutants
+       of path 0, or with stale pointers.                             path 0 is valid at the start of a pass.
+R6     The register file is about three times its first     serious   Unit estimates raised, lazy copy where it     first synthesis record in
+       estimate, and the block far over 50,000 cells.                 saves a select, LIST_SIZE set by trial        runs/
+                                                                      synthesis.
+R7     A list of 6 leaves seven macros against "eight       serious   Banks are LIST_SIZE / 2, each holding two     first synthesis record in
+       SRAM macros".                                                  paths, so eight macros at LIST_SIZE = 8.      runs/
+R8     A selection network does not fix survivor order,     moderate  The sort orders its survivors fully, and      bench ``ties``
+       so two networks decode different payloads on a                 survivor k takes slot k.
+       tie.
+R9     The sort does not fit three stages at SS.            moderate  Four sort stages, a loop of 7 of 8 cycles.    placement timing, survivor
+                                                                                                                   loop assertion
+R10    Path metrics saturate near the decoding threshold,   moderate  Every metric is reduced by the smallest       model runs, bench ``workload``
+       and saturated paths tie.                                       after each sort.
+R11    The channel LLR layout only works for N = 512, and   moderate  Word j holds LLRs 16j and N/2 + 16j on, and   bench ``n128``, ``n256``
+       the macros have no write mask.                                 rate recovery writes by read-modify-write.
+R12    A ready gated straight from the reset pin leaves     moderate  Resets registered where they enter, ready     bench ``resets``
+       76 ps between the port budgets, so a beat is                   outputs gated by the registered reset.
+       accepted at the reset edge.
+R13    SRAM clock pins on register leaves break the clock   moderate  Every SRAM input from a register, SRAM        clock tree and hold reports
+       slew, and 50 ps of macro hold needs many buffers.              clock pins on their own leaf buffers.         (not run yet)
+R14    Other unit estimates were low by about 11,000        moderate  Estimates derived again from bit widths.      first synthesis record in
+       cells.                                                                                                       runs/
+S1     The DMRS cover code w_i of TS 38.211, section        serious   Pass 1 searches the three covers over the     bench ``covers``
+       8.4.1.3.2, is ignored. For i = 1 or 2 the three                candidate and removes the strongest before
+       REs of a PRB average to zero, so about two thirds              averaging, in every pass.
+       of real candidates fail.
+S2     The slot number is sampled when a delayed            serious   The slot comes on ``re_tuser`` with the       bench ``covers``
+       candidate enters, which can be in the next slot,               first beat and stays with the RE buffer. No
+       so the last candidates of a slot get the wrong                 slot register exists.
+       DMRS seed.
+S3     No setting gives the PSCCH's first symbol, which     serious   FIRST_SYMBOL joins the pool settings, and     bench ``covers``
+       the DMRS seed needs.                                           l = FIRST_SYMBOL + symbol position.
+S4     Clearing ``ENABLE`` during traffic either locks the  serious   A software clear stops acceptance at a        bench ``settings``
+       settings (a partial candidate never ends) or loses             candidate boundary. Held candidates give
+       results.                                                       their results, then the core is idle.
+S5     The plan says in one place that ``ENABLE`` survives  moderate  Only ``cfg_rst_n`` clears ``ENABLE``.        bench ``resets``
+       ``rst_n`` and in another that it does not.                     Reception resumes after ``rst_n`` alone.
+=====  ===================================================  ========  ===========================================  ==============================
+
+One remark was checked and not taken: the estimator's reciprocal is a constant 1/3 or 1/12, not a division by the
+estimate, so no division by zero exists.
