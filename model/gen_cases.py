@@ -256,16 +256,20 @@ def generate(name, out, list_size, command):
     return met
 
 
+# the RTL's LIST_SIZE, chosen by trial synthesis
+DEFAULT_LIST_SIZE = 4
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--list-size", type=int, default=8)
+    parser.add_argument("--list-size", type=int, default=DEFAULT_LIST_SIZE)
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--sets", default=",".join(SETS))
     args = parser.parse_args()
 
-    command = "python3 model/gen_cases.py" + ("" if args.list_size == 8 else f" --list-size {args.list_size}")
+    command = "python3 model/gen_cases.py" + ("" if args.list_size == DEFAULT_LIST_SIZE else f" --list-size {args.list_size}")
     failed = [name for name in args.sets.split(",") if not generate(name, args.out, args.list_size, command)]
-    if failed and args.list_size == 8:
+    if failed and args.list_size == DEFAULT_LIST_SIZE:
         print("case sets not as intended: " + ", ".join(failed))
         sys.exit(1)
 
