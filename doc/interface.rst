@@ -61,9 +61,9 @@ hold candidates. Once a candidate has had a beat accepted, ``re_tready`` stays h
 (beats past the expected count are accepted and dropped), even when software clears ``ENABLE`` meanwhile.
 ``re_tuser`` is sampled with the first beat of each candidate only.
 
-A beat in the cycle in which a reset is asserted at the pin is not accepted when the registered reset is already
-low in that cycle. With synchronous resets this means: when ``rst_n`` is low at a rising edge, ``re_tready`` is
-low from that edge on, and the first beat can be accepted at the second rising edge after ``rst_n`` is seen high.
+Because ``rst_n`` is registered where it enters, ``re_tready`` is low from the edge after the first edge that
+samples ``rst_n`` low. After the reset, the first edge that samples ``rst_n`` high sets the registered reset, and a
+beat offered at that time is accepted at the next edge.
 
 Results
 -------
@@ -75,16 +75,19 @@ high. ``res_valid`` may rise in the cycle after a result is taken, if the next o
 AXI4-Lite
 ---------
 
-The slave takes a write when ``axil_awvalid`` and ``axil_wvalid`` are both high, raising ``axil_awready`` and
-``axil_wready`` together for that cycle, and answers on the B channel. It takes no new write while a response
-waits for ``axil_bready``. A read is taken with ``axil_arvalid`` and answered on the R channel, and no new read is
-taken while read data waits for ``axil_rready``. A write and a read may be taken in the same cycle. When they
-name the same register, the read returns the value from before the write. ``axil_wstrb`` selects the bytes
-written, and a write with no strobe set changes nothing and answers OKAY. The value that a write would leave
-is checked as a whole.
+The ready outputs are registered, so that no input reaches an output through logic alone. The slave raises
+``axil_awready`` and ``axil_wready`` together one ``cfg_clk`` edge after it sees ``axil_awvalid`` and
+``axil_wvalid`` both high, carries out the write at the edge that takes it, and answers on the B channel. It
+takes no new write while a response waits for ``axil_bready``, so back-to-back writes come at most one every
+three cycles. A read is taken in the same way with ``axil_arready`` and answered on the R channel, and no new
+read is taken while read data waits for ``axil_rready``. A write and a read may be taken at the same edge. When
+they name the same register, the read returns the value from before the write. ``axil_wstrb`` selects the
+bytes written. The value that a write would leave is checked as a whole.
 
 A write answers SLVERR and changes nothing when it names a pool setting while ``ENABLE`` is 1 or the core is
-busy, when the value it would leave is out of range, or when its address is not in the map. A read of an address
+busy, when the value it would leave is out of range, or when its address is not in the map. These rules hold for
+a write with no strobe set too. Otherwise a write with no strobe set changes nothing and answers OKAY. A write to
+STATUS or CODED_BITS answers OKAY and changes nothing. Reserved bits are ignored on a write and read as 0. A read of an address
 that is not in the map answers SLVERR with zero data. Addresses are byte addresses, and bits 1:0 are ignored.
 
 Registers
@@ -111,7 +114,8 @@ offset  name           type  reset     fields
 A GEOMETRY value is out of range when a count is outside its range, when FIRST_SYMBOL + SYMBOL_COUNT exceeds 14,
 or when N_SELECT is 3. A DECODE value is out of range when MAX_PASSES is 0. Writing 1 to a bit of IRQ_STATUS
 clears it. When a frame error and a clearing write meet in one cycle, the bit stays set. ``irq`` is high while
-IRQ_STATUS AND IRQ_ENABLE is not zero.
+IRQ_STATUS AND IRQ_ENABLE is not zero. STATUS.BUSY also covers a finished result that the decoder holds while an
+earlier one waits at ``res_valid``.
 
 Where requests meet
 -------------------
