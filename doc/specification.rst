@@ -226,21 +226,22 @@ cases as above, no channel interleaver), scrambled and QPSK mapped, and the next
 Pass schedule
 -------------
 
-The cycle counts below are for N = 512 and 12 PRBs by 3 symbols. A pass takes at most 3,200 cycles and a
-three-pass candidate at most 9,600, so the block sustains one candidate per 9,600 cycles, 23 per 250 us slot.
+The cycle counts below are for N = 512 and 12 PRBs by 3 symbols, measured in unit simulations of the RTL. A pass
+takes at most 3,200 cycles and a three-pass candidate at most 9,600, so the block sustains one candidate per
+9,600 cycles, 23 per 250 us slot.
 
 ======================  ==============================================================  ========
 phase                   work                                                            cycles
 ======================  ==============================================================  ========
-cover search (pass 1)   108 DMRS words read, three hypotheses summed                     130
-channel estimate        108 DMRS words (pass 1) or 216 words (later), 216 estimate writes  300
-equalize and demap      216 words of two REs, MRC, scaling, descrambling                 260
-rate recovery           channel LLR words written by read-modify-write                   40
-upper stages            five stages of 32 word operations, two reads and a write each    750
-leaves                  88 information bits at 8 cycles, 424 frozen bits at one a cycle  1,260
-CRC and selection       every path checked                                               40
-re-encode               polar transform, rate matching map, scrambling                   100
-pass total                                                                               2,880
+cover search (pass 1)   108 DMRS words read, three hypotheses summed, six cycles a PRB   243
+channel estimate        DMRS words (pass 1) or all words (later), 216 estimate writes    244
+equalize and demap      one data RE a cycle, MRC, scaling, descrambling, with rate       342
+                        recovery into the channel LLR SRAM by read-modify-write
+upper stages and        five stages of word operations on the banks, 88 information     2,080
+leaves                  bits at up to 8 cycles, frozen bits two a cycle where they pair
+CRC and selection       one path a cycle through a shared syndrome network               8
+re-encode (passes 2,3)  polar transform, pilots read through the interleaver             76
+pass total              pass 1 / later passes                                           2,920
 ======================  ==============================================================  ========
 
 The survivor loop takes at most 8 cycles per information bit, from the leaf LLR leaving the register file to
@@ -256,7 +257,7 @@ unit               job
 =================  =====================================================================================
 ``re_ingress``     AXI4-Stream slave, framing and count check, exponent, slot capture, RE buffers A and B
 ``seq_gen``        DMRS and scrambling Gold sequences, 1,600-step warm-up by jump matrix
-``cmac_array``     four complex multiply-accumulate lanes, two REs by two antennas, 16 by 12 bits
+``cmac_array``     two complex multiply-accumulate lanes, one RE by two antennas, 16 by 12 bits
 ``chan_est``       cover search, LS estimate, PRB means, estimate SRAM
 ``eq_demap``       MRC, scaling, rounding, saturation, descrambling
 ``rate_recover``   de-selection, repetition combining, channel LLR writes by read-modify-write

@@ -37,6 +37,8 @@ module front_end (
 );
 
   // sizes derived from the settings, which stay still while the core is busy
+  // These registers have no reset. The settings survive rst_n, and a beat taken in the first cycle after it
+  // must already see the real beat count.
   logic [5:0]   prb_symbols;
   logic [8:0]   beats_expected;
   logic [7:0]   word_count;
@@ -45,21 +47,12 @@ module front_end (
   logic         shortening;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prb_symbols <= '0;
-      beats_expected <= '0;
-      word_count <= '0;
-      coded_bits <= '0;
-      puncturing <= 1'b0;
-      shortening <= 1'b0;
-    end else begin
-      prb_symbols <= (cfg_symbol_count[0] ? 6'(cfg_prb_count) : 6'd0) + (cfg_symbol_count[1] ? 6'(cfg_prb_count) << 1 : 6'd0);
-      beats_expected <= 9'(prb_symbols) * 9'd12;
-      word_count <= 8'(prb_symbols) * 8'd6;
-      coded_bits <= 10'(prb_symbols) * 10'd18;
-      puncturing <= coded_bits < (10'd128 << cfg_n_select) && coded_bits >= 10'd202;
-      shortening <= coded_bits < (10'd128 << cfg_n_select) && coded_bits < 10'd202;
-    end
+    prb_symbols <= (cfg_symbol_count[0] ? 6'(cfg_prb_count) : 6'd0) + (cfg_symbol_count[1] ? 6'(cfg_prb_count) << 1 : 6'd0);
+    beats_expected <= 9'(prb_symbols) * 9'd12;
+    word_count <= 8'(prb_symbols) * 8'd6;
+    coded_bits <= 10'(prb_symbols) * 10'd18;
+    puncturing <= coded_bits < (10'd128 << cfg_n_select) && coded_bits >= 10'd202;
+    shortening <= coded_bits < (10'd128 << cfg_n_select) && coded_bits < 10'd202;
   end
 
   // ingress

@@ -24,16 +24,16 @@ module scl_ctrl (
   output logic          stage16_write,
   output logic          stage16_half,
   output logic          pe_g,
-  output logic          pe_half,
-  output logic          pe_channel_half,
   output logic          xbar_pre_valid,
   output logic          xbar_pre_channel,
+  output logic          xbar_pre_channel_half,
   output logic [3:0]    xbar_pre_level,
   output logic [8:1]    llr_level_own,
 
   // lower operations and leaves
   output logic          low_pre_valid,
   output logic [1:0]    low_pre_level,
+  output logic          low_pre_half,
   output logic          low_valid,
   output logic [1:0]    low_level,
   output logic          low_half,
@@ -53,13 +53,13 @@ module scl_ctrl (
 
   // upper partial sums
   output logic          sums_pre_valid,
+  output logic          sums_pre_half,
   output logic [3:0]    sums_pre_level,
   output logic [4:0]    sums_pre_word,
   output logic          combine_valid,
   output logic          combine_start,
   output logic          combine_low_half,
   output logic          combine_last,
-  output logic          combine_read_half,
   output logic [4:0]    combine_word,
   output logic [8:4]    sums_level_own,
 
@@ -168,13 +168,13 @@ module scl_ctrl (
   logic low_next_info;
   logic [3:0] low_next_leaf_index;
   logic sums_next_valid;
+  logic sums_next_half;
   logic [3:0] sums_next_level;
   logic [4:0] sums_next_word;
   logic combine_next_valid;
   logic combine_next_start;
   logic combine_next_low_half;
   logic combine_next_last;
-  logic combine_next_read_half;
   logic [4:0] combine_next_word;
   logic [8:4] sums_own_next;
   logic clear_next;
@@ -257,13 +257,13 @@ module scl_ctrl (
     low_next_info = 1'b0;
     low_next_leaf_index = leaf;
     sums_next_valid = 1'b0;
+    sums_next_half = 1'b0;
     sums_next_level = op_level;
     sums_next_word = word_base(op_level) + 5'(op_word);
     combine_next_valid = 1'b0;
     combine_next_start = combine_first_read;
     combine_next_low_half = combine_word_index[0];
     combine_next_last = (combine_read_level == combine_top - 4'd1);
-    combine_next_read_half = combine_word_index[2'(combine_read_level - 4'd4)];
     combine_next_word = word_base(combine_top) + 5'(combine_word_index);
     sums_own_next = '0;
     clear_next = 1'b0;
@@ -334,6 +334,8 @@ module scl_ctrl (
             end
             pe_next_valid = 1'b1;
             pe_next_half = 1'b1;
+            sums_next_valid = op_g;
+            sums_next_half = 1'b1;
             slot_next = SLOT_W;
           end
           default: begin
@@ -452,6 +454,7 @@ module scl_ctrl (
             sums_own_next[combine_top] = 1'b1;
           end
           sums_next_valid = 1'b1;
+          sums_next_half = combine_word_index[2'(combine_read_level - 4'd4)];
           sums_next_level = combine_read_level;
           sums_next_word = word_base(combine_read_level)
                          + 5'(combine_word_index & 4'((5'd1 << (combine_read_level - 4'd4)) - 5'd1));
@@ -580,7 +583,6 @@ module scl_ctrl (
 
   logic xbar_pre_half;
   logic xbar_pre_g;
-  logic xbar_pre_channel_half;
 
   always_ff @(posedge clk) begin
     pe_read_half <= pe_next_half;
@@ -594,9 +596,7 @@ module scl_ctrl (
     xbar_pre_channel_half <= pe_read_channel_half;
     xbar_pre_level <= pe_read_level;
     stage16_half <= xbar_pre_half;
-    pe_half <= xbar_pre_half;
     pe_g <= xbar_pre_g;
-    pe_channel_half <= xbar_pre_channel_half;
   end
 
   // Lower pipeline: crossbar select, operation
@@ -610,7 +610,6 @@ module scl_ctrl (
     end
   end
 
-  logic low_pre_half;
   logic low_pre_g;
   logic low_pre_pair;
   logic low_pre_leaf;
@@ -643,12 +642,10 @@ module scl_ctrl (
   logic combine_pre_start;
   logic combine_pre_low_half;
   logic combine_pre_last;
-  logic combine_pre_read_half;
   logic [4:0] combine_pre_word;
   logic combine_read_start;
   logic combine_read_low_half;
   logic combine_read_last;
-  logic combine_read_read_half;
   logic [4:0] combine_read_word;
 
   always_ff @(posedge clk) begin
@@ -674,22 +671,20 @@ module scl_ctrl (
   end
 
   always_ff @(posedge clk) begin
+    sums_pre_half <= sums_next_half;
     sums_pre_level <= sums_next_level;
     sums_pre_word <= sums_next_word;
     combine_pre_start <= combine_next_start;
     combine_pre_low_half <= combine_next_low_half;
     combine_pre_last <= combine_next_last;
-    combine_pre_read_half <= combine_next_read_half;
     combine_pre_word <= combine_next_word;
     combine_read_start <= combine_pre_start;
     combine_read_low_half <= combine_pre_low_half;
     combine_read_last <= combine_pre_last;
-    combine_read_read_half <= combine_pre_read_half;
     combine_read_word <= combine_pre_word;
     combine_start <= combine_read_start;
     combine_low_half <= combine_read_low_half;
     combine_last <= combine_read_last;
-    combine_read_half <= combine_read_read_half;
     combine_word <= combine_read_word;
   end
 

@@ -34,14 +34,14 @@ module scl_decoder #(
   logic stage16_write;
   logic stage16_half;
   logic pe_g;
-  logic pe_half;
-  logic pe_channel_half;
   logic xbar_pre_valid;
   logic xbar_pre_channel;
+  logic xbar_pre_channel_half;
   logic [3:0] xbar_pre_level;
   logic [8:1] llr_level_own;
   logic low_pre_valid;
   logic [1:0] low_pre_level;
+  logic low_pre_half;
   logic low_valid;
   logic [1:0] low_level;
   logic low_half;
@@ -55,13 +55,13 @@ module scl_decoder #(
   logic [3:0] split_leaf_index;
   logic split_level4_own;
   logic sums_pre_valid;
+  logic sums_pre_half;
   logic [3:0] sums_pre_level;
   logic [4:0] sums_pre_word;
   logic combine_valid;
   logic combine_start;
   logic combine_low_half;
   logic combine_last;
-  logic combine_read_half;
   logic [4:0] combine_word;
   logic [8:4] sums_level_own;
   logic clear;
@@ -69,10 +69,10 @@ module scl_decoder #(
   logic check_done;
   logic crc_ok;
 
-  logic [LIST_SIZE*(LIST_SIZE+1)-1:0] xbar_select;
+  logic [LIST_SIZE*LIST_SIZE-1:0] xbar_select;
   logic [LIST_SIZE*48-1:0] pe_llr;
   logic [LIST_SIZE*96-1:0] stage16_llr;
-  logic [LIST_SIZE*16-1:0] sums_rdata;
+  logic [LIST_SIZE*8-1:0] sums_rdata;
   logic [LIST_SIZE*24-1:0] low_a;
   logic [LIST_SIZE*24-1:0] low_b;
   logic [LIST_SIZE*4-1:0] low_u;
@@ -124,57 +124,57 @@ module scl_decoder #(
   end
 
   scl_ctrl u_ctrl (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .cfg_n_select      (cfg_n_select),
-    .cfg_frozen_mask   (cfg_frozen_mask),
-    .scl_start         (scl_start),
-    .scl_done          (scl_done),
-    .scl_busy          (scl_busy),
-    .decoding          (decoding),
-    .chllr_ce          (own_chllr_ce),
-    .chllr_addr        (own_chllr_addr),
-    .bank_ce           (bank_ce),
-    .bank_we           (bank_we),
-    .bank_addr         (bank_addr),
-    .stage16_write     (stage16_write),
-    .stage16_half      (stage16_half),
-    .pe_g              (pe_g),
-    .pe_half           (pe_half),
-    .pe_channel_half   (pe_channel_half),
-    .xbar_pre_valid    (xbar_pre_valid),
-    .xbar_pre_channel  (xbar_pre_channel),
-    .xbar_pre_level    (xbar_pre_level),
-    .llr_level_own     (llr_level_own),
-    .low_pre_valid     (low_pre_valid),
-    .low_pre_level     (low_pre_level),
-    .low_valid         (low_valid),
-    .low_level         (low_level),
-    .low_half          (low_half),
-    .low_g             (low_g),
-    .low_pair          (low_pair),
-    .low_leaf          (low_leaf),
-    .low_info          (low_info),
-    .low_leaf_index    (low_leaf_index),
-    .low_level4_own    (low_level4_own),
-    .sort_in_valid     (sort_in_valid),
-    .sort_out_valid    (sort_out_valid),
-    .split             (split),
-    .split_leaf_index  (split_leaf_index),
-    .split_level4_own  (split_level4_own),
-    .sums_pre_valid    (sums_pre_valid),
-    .sums_pre_level    (sums_pre_level),
-    .sums_pre_word     (sums_pre_word),
-    .combine_valid     (combine_valid),
-    .combine_start     (combine_start),
-    .combine_low_half  (combine_low_half),
-    .combine_last      (combine_last),
-    .combine_read_half (combine_read_half),
-    .combine_word      (combine_word),
-    .sums_level_own    (sums_level_own),
-    .clear             (clear),
-    .check_start       (check_start),
-    .check_done        (check_done)
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .cfg_n_select          (cfg_n_select),
+    .cfg_frozen_mask       (cfg_frozen_mask),
+    .scl_start             (scl_start),
+    .scl_done              (scl_done),
+    .scl_busy              (scl_busy),
+    .decoding              (decoding),
+    .chllr_ce              (own_chllr_ce),
+    .chllr_addr            (own_chllr_addr),
+    .bank_ce               (bank_ce),
+    .bank_we               (bank_we),
+    .bank_addr             (bank_addr),
+    .stage16_write         (stage16_write),
+    .stage16_half          (stage16_half),
+    .pe_g                  (pe_g),
+    .xbar_pre_valid        (xbar_pre_valid),
+    .xbar_pre_channel      (xbar_pre_channel),
+    .xbar_pre_channel_half (xbar_pre_channel_half),
+    .xbar_pre_level        (xbar_pre_level),
+    .llr_level_own         (llr_level_own),
+    .low_pre_valid         (low_pre_valid),
+    .low_pre_level         (low_pre_level),
+    .low_pre_half          (low_pre_half),
+    .low_valid             (low_valid),
+    .low_level             (low_level),
+    .low_half              (low_half),
+    .low_g                 (low_g),
+    .low_pair              (low_pair),
+    .low_leaf              (low_leaf),
+    .low_info              (low_info),
+    .low_leaf_index        (low_leaf_index),
+    .low_level4_own        (low_level4_own),
+    .sort_in_valid         (sort_in_valid),
+    .sort_out_valid        (sort_out_valid),
+    .split                 (split),
+    .split_leaf_index      (split_leaf_index),
+    .split_level4_own      (split_level4_own),
+    .sums_pre_valid        (sums_pre_valid),
+    .sums_pre_half         (sums_pre_half),
+    .sums_pre_level        (sums_pre_level),
+    .sums_pre_word         (sums_pre_word),
+    .combine_valid         (combine_valid),
+    .combine_start         (combine_start),
+    .combine_low_half      (combine_low_half),
+    .combine_last          (combine_last),
+    .combine_word          (combine_word),
+    .sums_level_own        (sums_level_own),
+    .clear                 (clear),
+    .check_start           (check_start),
+    .check_done            (check_done)
   );
 
   scl_pe_array #(
@@ -182,11 +182,11 @@ module scl_decoder #(
   ) u_pe_array (
     .clk             (clk),
     .bank_rdata      (bank_rdata),
-    .chllr_rdata     (chllr_word[191:0]),
-    .xbar_select     (xbar_select),
-    .pe_g            (pe_g),
-    .pe_half         (pe_half),
-    .pe_channel_half (pe_channel_half),
+    .chllr_rdata       (chllr_word[191:0]),
+    .read_channel      (xbar_pre_channel),
+    .read_channel_half (xbar_pre_channel_half),
+    .xbar_select       (xbar_select),
+    .pe_g              (pe_g),
     .partial_sums    (sums_rdata),
     .pe_llr          (pe_llr)
   );
@@ -209,6 +209,7 @@ module scl_decoder #(
     .xbar_select       (xbar_select),
     .low_pre_valid     (low_pre_valid),
     .low_pre_level     (low_pre_level),
+    .low_pre_half      (low_pre_half),
     .low_valid         (low_valid),
     .low_level         (low_level),
     .low_half          (low_half),
@@ -232,6 +233,7 @@ module scl_decoder #(
     .sort_metric       (sort_metric),
     .sort_index        (sort_index),
     .sums_pre_valid    (sums_pre_valid),
+    .sums_pre_half     (sums_pre_half),
     .sums_pre_level    (sums_pre_level),
     .sums_pre_word     (sums_pre_word),
     .sums_rdata        (sums_rdata),
@@ -239,7 +241,6 @@ module scl_decoder #(
     .combine_start     (combine_start),
     .combine_low_half  (combine_low_half),
     .combine_last      (combine_last),
-    .combine_read_half (combine_read_half),
     .combine_word      (combine_word),
     .sums_level_own    (sums_level_own)
   );

@@ -26,11 +26,12 @@ module scl_regfile #(
   input  logic                               xbar_pre_valid,
   input  logic                               xbar_pre_channel,
   input  logic [3:0]                         xbar_pre_level,
-  output logic [LIST_SIZE*(LIST_SIZE+1)-1:0] xbar_select,
+  output logic [LIST_SIZE*LIST_SIZE-1:0]     xbar_select,
 
   // lower operation: select a cycle ahead, then the operation
   input  logic                               low_pre_valid,
   input  logic [1:0]                         low_pre_level,
+  input  logic                               low_pre_half,
   input  logic                               low_valid,
   input  logic [1:0]                         low_level,
   input  logic                               low_half,
@@ -58,23 +59,22 @@ module scl_regfile #(
   input  logic [LIST_SIZE*10-1:0]            sort_metric,
   input  logic [LIST_SIZE*IW-1:0]            sort_index,
 
-  // upper partial sums: read a cycle after the request
+  // upper partial sums: one half word, read a cycle after the request
   input  logic                               sums_pre_valid,
+  input  logic                               sums_pre_half,
   input  logic [3:0]                         sums_pre_level,
   input  logic [4:0]                         sums_pre_word,
-  output logic [LIST_SIZE*16-1:0]            sums_rdata,
+  output logic [LIST_SIZE*8-1:0]             sums_rdata,
 
   // partial-sum combination of a finished left node, on the cycle after a read
   input  logic                               combine_valid,
   input  logic                               combine_start,
   input  logic                               combine_low_half,
   input  logic                               combine_last,
-  input  logic                               combine_read_half,
   input  logic [4:0]                         combine_word,
   input  logic [8:4]                         sums_level_own
 );
 
-  localparam int SOURCES = LIST_SIZE + 1;
   localparam int SUM_WORDS = 31;
 
   function automatic logic [LIST_SIZE-1:0] one_hot(input logic [PW-1:0] value);
@@ -307,30 +307,51 @@ module scl_regfile #(
   end
 
   // Lower read: each copy's pairs for the operation, then the crossbar
-  // Pair i of an operation on level z takes LLRs i and i + 2^z of the parent; a leaf takes the 2-LLR stage.
+  // Pair i of an operation on level z takes LLRs i and i + 2^z of the parent; a leaf takes the 2-LLR stage. The
+  // source select is decoded a cycle ahead and kept once per copy, because it fans out to every copy's bits.
+  typedef enum logic [2:0] {
+    SOURCE_16_LOW,
+    SOURCE_16_HIGH,
+    SOURCE_8,
+    SOURCE_4,
+    SOURCE_2
+  } low_source_t;
+
+  localparam int LOW_SOURCES = 5;
+
+  logic [LOW_SOURCES-1:0] low_source_next;
+  logic [LIST_SIZE-1:0][LOW_SOURCES-1:0] low_source;
   logic [LIST_SIZE-1:0][23:0] copy_a;
   logic [LIST_SIZE-1:0][23:0] copy_b;
 
   always_comb begin
+    low_source_next = '0;
+    case (low_pre_level)
+      2'd3: low_source_next[low_pre_half ? SOURCE_16_HIGH : SOURCE_16_LOW] = 1'b1;
+      2'd2: low_source_next[SOURCE_8] = 1'b1;
+      2'd1: low_source_next[SOURCE_4] = 1'b1;
+      default: low_source_next[SOURCE_2] = 1'b1;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
     for (int c = 0; c < LIST_SIZE; c++) begin
-      case (low_level)
-        2'd3: begin
-          copy_a[c] = low_half ? stage16[c][47:24] : stage16[c][23:0];
-          copy_b[c] = low_half ? stage16[c][95:72] : stage16[c][71:48];
-        end
-        2'd2: begin
-          copy_a[c] = stage8[c][23:0];
-          copy_b[c] = stage8[c][47:24];
-        end
-        2'd1: begin
-          copy_a[c] = {12'd0, stage4[c][11:0]};
-          copy_b[c] = {12'd0, stage4[c][23:12]};
-        end
-        default: begin
-          copy_a[c] = {12'd0, {2{stage2[c][5:0]}}};
-          copy_b[c] = {12'd0, {2{stage2[c][11:6]}}};
-        end
-      endcase
+      low_source[c] <= low_source_next;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < LIST_SIZE; c++) begin
+      copy_a[c] = ({24{low_source[c][SOURCE_16_LOW]}} & stage16[c][23:0])
+                | ({24{low_source[c][SOURCE_16_HIGH]}} & stage16[c][47:24])
+                | ({24{low_source[c][SOURCE_8]}} & stage8[c][23:0])
+                | ({24{low_source[c][SOURCE_4]}} & {12'd0, stage4[c][11:0]})
+                | ({24{low_source[c][SOURCE_2]}} & {12'd0, {2{stage2[c][5:0]}}});
+      copy_b[c] = ({24{low_source[c][SOURCE_16_LOW]}} & stage16[c][71:48])
+                | ({24{low_source[c][SOURCE_16_HIGH]}} & stage16[c][95:72])
+                | ({24{low_source[c][SOURCE_8]}} & stage8[c][47:24])
+                | ({24{low_source[c][SOURCE_4]}} & {12'd0, stage4[c][23:12]})
+                | ({24{low_source[c][SOURCE_2]}} & {12'd0, {2{stage2[c][11:6]}}});
     end
   end
 
@@ -402,12 +423,11 @@ module scl_regfile #(
 
   always_comb begin
     for (int l = 0; l < LIST_SIZE; l++) begin
-      case (low_level)
-        2'd3: low_u[4*l +: 4] = low_half ? sums_low[l][14:11] : sums_low[l][10:7];
-        2'd2: low_u[4*l +: 4] = sums_low[l][6:3];
-        2'd1: low_u[4*l +: 4] = {2'd0, sums_low[l][2:1]};
-        default: low_u[4*l +: 4] = {3'd0, sums_low[l][0]};
-      endcase
+      low_u[4*l +: 4] = ({4{low_source[l][SOURCE_16_LOW]}} & sums_low[l][10:7])
+                      | ({4{low_source[l][SOURCE_16_HIGH]}} & sums_low[l][14:11])
+                      | ({4{low_source[l][SOURCE_8]}} & sums_low[l][6:3])
+                      | ({4{low_source[l][SOURCE_4]}} & {2'd0, sums_low[l][2:1]})
+                      | ({4{low_source[l][SOURCE_2]}} & {3'd0, sums_low[l][0]});
     end
   end
 
@@ -428,8 +448,8 @@ module scl_regfile #(
 
   // Upper partial sums, word f of level k at f = 2^(k-4) - 1 + w
   // Word w of level k holds sums 8w to 8w + 7 in bits 7:0 and 2^(k-1) + 8w onwards in bits 15:8, the layout of
-  // the LLR words, so one read serves both halves of a g operation.
-  logic [LIST_SIZE-1:0][15:0] sums_rdata_q;
+  // the LLR words, and a read returns the half that a g operation or a combination step takes.
+  logic [LIST_SIZE-1:0][7:0] sums_rdata_q;
   logic [LIST_SIZE-1:0][7:0] accumulator;
   logic [LIST_SIZE-1:0][7:0] accumulator_start;
   logic [LIST_SIZE-1:0][15:0] combine_data;
@@ -437,11 +457,9 @@ module scl_regfile #(
 
   always_comb begin
     for (int l = 0; l < LIST_SIZE; l++) begin
-      logic [7:0] read_half;
-      read_half = combine_read_half ? sums_rdata_q[l][15:8] : sums_rdata_q[l][7:0];
       accumulator_start[l] = combine_start ? (combine_low_half ? beta16_q[l][15:8] : beta16_q[l][7:0])
                                            : accumulator[l];
-      combine_data[l] = {accumulator_start[l], accumulator_start[l] ^ read_half};
+      combine_data[l] = {accumulator_start[l], accumulator_start[l] ^ sums_rdata_q[l]};
     end
   end
 
@@ -497,6 +515,7 @@ module scl_regfile #(
   // Upper partial-sum read
   logic sums_read_valid;
   logic [4:0] sums_read_word;
+  logic sums_read_half;
   logic [LIST_SIZE-1:0][LIST_SIZE-1:0] sums_select;
 
   always_ff @(posedge clk) begin
@@ -509,6 +528,7 @@ module scl_regfile #(
 
   always_ff @(posedge clk) begin
     sums_read_word <= sums_pre_word;
+    sums_read_half <= sums_pre_half;
     for (int l = 0; l < LIST_SIZE; l++) begin
       sums_select[l] <= sums_pre_valid ? one_hot(sums_pointer_next[sums_pre_level][l]) : '0;
     end
@@ -530,25 +550,26 @@ module scl_regfile #(
       for (int c = 0; c < LIST_SIZE; c++) begin
         selected = selected | ({16{sums_select[l][c]}} & sums_word[sums_read_word][c]);
       end
-      sums_rdata_q[l] <= selected;
+      sums_rdata_q[l] <= sums_read_half ? selected[15:8] : selected[7:0];
     end
   end
 
   always_comb begin
     for (int l = 0; l < LIST_SIZE; l++) begin
-      sums_rdata[16*l +: 16] = sums_rdata_q[l];
+      sums_rdata[8*l +: 8] = sums_rdata_q[l];
     end
   end
 
   // Upper crossbar select
+  // The channel LLR pairs of a root operation sit in the read register of copy 0.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LIST_SIZE; l++) begin
       if (!xbar_pre_valid) begin
-        xbar_select[SOURCES*l +: SOURCES] <= '0;
+        xbar_select[LIST_SIZE*l +: LIST_SIZE] <= '0;
       end else if (xbar_pre_channel) begin
-        xbar_select[SOURCES*l +: SOURCES] <= {1'b1, {LIST_SIZE{1'b0}}};
+        xbar_select[LIST_SIZE*l +: LIST_SIZE] <= LIST_SIZE'(1);
       end else begin
-        xbar_select[SOURCES*l +: SOURCES] <= {1'b0, one_hot(llr_pointer_next[xbar_pre_level][l])};
+        xbar_select[LIST_SIZE*l +: LIST_SIZE] <= one_hot(llr_pointer_next[xbar_pre_level][l]);
       end
     end
   end
