@@ -116,6 +116,11 @@ def framing():
     ], scramble_id=0x2024, check="framing")
 
 
+def n256s():
+    return CaseSet(3, 3, [Candidate(1300 + i, snr_db=snr) for i, snr in enumerate((10, -12, 6, -10, 8, -14, -11, 4))],
+                   scramble_id=0x0C3D, check="repeats")
+
+
 SETS = {
     "workload": workload,
     "single": single,
@@ -127,6 +132,7 @@ SETS = {
     "covers": covers,
     "ties": ties,
     "framing": framing,
+    "n256s": n256s,
 }
 
 
@@ -197,6 +203,10 @@ def check_set(name, case_set, results, sent):
         return boundary > 0 and sum(matches) >= 4, \
             f"{ties} equal-metric neighbours in the sorts, {boundary} at the survivor boundary, " \
             f"{sum(matches)} of {len(results)} decoded"
+    if rule == "repeats":
+        three = sum(r.passes == 3 for r in results)
+        first = sum(m and r.passes == 1 for r, m in zip(results, matches))
+        return three >= 2 and first >= 2, f"{three} take three passes, {first} decoded in pass 1"
     if rule == "framing":
         expected = [c.beat_change != 0 for c in case_set.candidates]
         errors = [r.frame_error and r.passes == 0 and not r.crc_ok and r.payload == 0 for r in results]
