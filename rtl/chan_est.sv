@@ -561,8 +561,9 @@ module chan_est (
     end
   end
 
-  // the sums of one PRB must be scaled before the next PRB ends
-  always_ff @(posedge clk) begin
+  // The sums of one PRB must be scaled before the next PRB ends. Checked on the falling edge,
+  // because until the first rising edge the registered reset still holds its power-up value.
+  always_ff @(negedge clk) begin
     if (rst_n && estimate_ready) begin
       assert (!writing || write_remaining == 3'd1);
     end

@@ -729,7 +729,9 @@ module scl_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Checked on the falling edge, because until the first rising edge the registered reset still
+  // holds its power-up value.
+  always_ff @(negedge clk) begin
     if (rst_n && sort_out_valid) begin
       survivor_loop_length: assert (loop_open && loop_age <= 4'd7);
     end
