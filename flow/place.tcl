@@ -1,0 +1,150 @@
+# Placement: timing- and routability-driven global placement, port buffers, electrical repair, a first setup
+# repair at SS, and legalization
+
+source flow/util.tcl
+
+load_stage $build_dir/4_scan.odb
+read_constraints func
+set_estimate_rc
+set ::env(MIN_ROUTING_LAYER) $min_signal_layer
+set ::env(MAX_ROUTING_LAYER) $max_signal_layer
+set ::env(MIN_CLK_ROUTING_LAYER) $min_clock_layer
+source $platform_dir/fastroute.tcl
+check_constrained
+
+# Synthesis cells only until timing repair, which may also take SLVT
+set_dont_use $dont_use_cells
+set_dont_use $slvt_cells
+unset_dont_use {SDF*}
+
+# One tie cell per load, placed beside it and legalized with the rest
+foreach tie [list $tie_lo $tie_hi] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
+# Global placement
+set density [expr {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne "" ? $::env(PLACE_DENSITY) : 0.62}]
+# Global placement counts every placement blockage as fixed area inside every region (GPL-0019 shows a
+# negative utilization, then GPL-0305), so the keep-out's blockage is lifted while it runs. The keep-out
+# has no rows, and the blockage is back before legalization.
+set lifted {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set box [$blockage getBBox]
+  lappend lifted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft] [$blockage getMaxDensity]]
+  odb::dbBlockage_destroy $blockage
+}
+global_placement -timing_driven -routability_driven -density $density -routability_target_rc_metric 1.25
+foreach saved $lifted {
+  lassign $saved x1 y1 x2 y2 soft max_density
+  set blockage [odb::dbBlockage_create [ord::get_db_block] $x1 $y1 $x2 $y2]
+  if {$soft} {
+    $blockage setSoft
+  }
+  if {$max_density > 0} {
+    $blockage setMaxDensity $max_density
+  }
+}
+stamp "global placement"
+estimate_parasitics -placement
+report_slack_per_clock
+write_db $build_dir/5_place_global.odb
+
+# Port buffers and electrical repair
+buffer_ports -inputs -outputs
+repair_design
+
+# Repair buffers can land over the 84 um RE buffers, up to 160 rows from a free row
+set displacement {1000 400}
+detailed_placement -max_displacement $displacement
+stamp "electrical repair"
+estimate_parasitics -placement
+report_slack_per_clock
+
+# First setup repair at SS
+unset_dont_use $slvt_cells
+repair_timing -setup -repair_tns 100 -max_passes 10
+detailed_placement -max_displacement $displacement
+stamp "setup repair"
+check_placement -verbose
+connect_supplies
+check_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+estimate_parasitics -placement
+
+# Reports
+set reports $build_dir/5_place
+report_slack_per_clock
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $reports.worst.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.rpt
+
+# Register file read through the processing elements back to its own registers, and the survivor loop
+set units {}
+set file [open $build_dir/1_synth.hierarchy.tsv]
+while {[gets $file line] >= 0} {
+  lassign [split $line \t] path module
+  dict lappend units $module $path
+}
+close $file
+proc unit_cells {module} {
+  set cells {}
+  foreach path [dict get $::units $module] {
+    lappend cells {*}[get_cells -quiet $path.*]
+  }
+  return $cells
+}
+proc unit_outputs {module} {
+  set pins {}
+  foreach path [dict get $::units $module] {
+    lappend pins {*}[get_pins -quiet -filter "direction == output" $path.*/*]
+  }
+  return $pins
+}
+set regfile [unit_cells scl_regfile]
+set loops [open $reports.loops.rpt w]
+foreach {title arguments} [list \
+  "register file through the processing elements to the register file" \
+    [list -from $regfile -through [unit_outputs scl_pe_array] -to $regfile] \
+  "register file through the leaf" [list -from $regfile -through [unit_outputs scl_leaf]] \
+  "into the path-metric sort" [list -to [unit_cells pm_sort]] \
+  "path-metric sort to the register file" [list -from [unit_cells pm_sort] -to $regfile] \
+  "path-metric sort to the path state" [list -from [unit_cells pm_sort] -to [unit_cells path_state]]] {
+  puts $loops "== $title"
+  set paths [find_timing_paths {*}$arguments -path_delay max -sort_by_slack -group_path_count 1]
+  if {[llength $paths]} {
+    set path [lindex $paths 0]
+    puts $loops [format "worst slack %.1f ps, %s to %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    puts [format "%-64s %8.1f ps" $title [get_property $path slack]]
+  } else {
+    puts $loops "no path"
+    puts [format "%-64s no path" $title]
+  }
+  close $loops
+  report_checks {*}$arguments -path_delay max -format full -fields {fanout cap} -digits 1 >> $reports.loops.rpt
+  set loops [open $reports.loops.rpt a]
+}
+close $loops
+
+# SLVT share, at most 28% of the cells
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+  incr cells
+  if {[string match $slvt_cells $master]} {
+    incr slvt
+  }
+}
+puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+
+write_placement_shapes $reports.shapes.tsv $build_dir/1_synth.hierarchy.tsv
+write_stage $build_dir/5_place.odb
+stamp reports

@@ -1,0 +1,119 @@
+# Routing on M2 to M7: global route and repair (ROUTE_STAGE=global), then detailed route (ROUTE_STAGE=detail)
+
+source flow/util.tcl
+
+set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "global"}]
+set hold_margin 10.0
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Cells added inside a placement region join its group, because the legalizer keeps all other cells out
+proc join_regions {} {
+  set boxes {}
+  foreach group [$::block getGroups] {
+    set region [$group getRegion]
+    if {$region ne "NULL"} {
+      lappend boxes [list $group [lindex [$region getBoundaries] 0]]
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    foreach entry $boxes {
+      lassign $entry group box
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+}
+
+# Legalization. Some spots beside the SRAM pins take no new cell within the default search window,
+# so a failed pass is repeated with a window of about 80 um.
+proc legalize {} {
+  join_regions
+  if {[catch {detailed_placement} message]} {
+    puts "legalization with the default window failed ($message), repeated with a wider one"
+    detailed_placement -max_displacement {80 80}
+  }
+}
+
+proc setup_session {odb} {
+  load_stage $odb
+  set ::block [ord::get_db_block]
+  set ::clock_tree_built 1
+  read_constraints func
+  set_estimate_rc
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::min_clock_layer-$::max_signal_layer
+  set_global_routing_layer_adjustment $::min_signal_layer-$::max_signal_layer 0.25
+}
+
+proc report_stage {label} {
+  puts "--- $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_slack_per_clock
+}
+
+# The router's own incremental mode keeps the guides of nets that the placer leaves alone
+proc legalize_and_reroute {} {
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -congestion_report_file $::build_dir/8_congestion_incremental.rpt
+}
+
+if {$stage eq "global"} {
+  setup_session $build_dir/7_cts.odb
+
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/8_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_stage "global route"
+
+  repair_design
+  legalize_and_reroute
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  legalize_and_reroute
+  estimate_parasitics -global_routing
+  report_stage "global route after repair"
+
+  # Fill goes in before detailed routing, because decap cells added around finished wires can break
+  # their spacing
+  filler_placement $fill_cells
+  check_placement
+  connect_supplies
+  check_supplies
+
+  write_stage $build_dir/8_grt.odb
+} elseif {$stage eq "detail"} {
+  setup_session $build_dir/8_grt.odb
+  if {![grt::have_routes]} {
+    error "$build_dir/8_grt.odb holds no global routes"
+  }
+
+  detailed_route -output_drc $build_dir/8_route_drc.rpt -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer -save_guide_updates -verbose 1
+  set markers 0
+  set file [open $build_dir/8_route_drc.rpt]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $file
+  puts "router markers after detailed routing: $markers"
+
+  # ASAP7's technology LEF has no antenna rules and the kit no diode, so any violation stops the flow
+  set antennas [check_antennas -report_file $build_dir/8_antennas.rpt]
+  if {$antennas} {
+    error "$antennas antenna violations"
+  }
+
+  write_stage $build_dir/8_route.odb
+} else {
+  error "ROUTE_STAGE is global or detail, not $stage"
+}
