@@ -13,7 +13,8 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# On-chip variation. The SRAMs have a typical view only, so they get 10%.
+# On-chip variation. The SRAMs have a typical view only, so they get 10%, and their setup and hold
+# times grow by 10% in both directions.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
@@ -21,7 +22,7 @@ set_timing_derate -late -net_delay 1.05
 foreach macro {fakeram_256x128 fakeram7_64x256} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
-  set_timing_derate -early -cell_check 0.90 [get_lib_cells */$macro]
+  set_timing_derate -early -cell_check 1.10 [get_lib_cells */$macro]
   set_timing_derate -late -cell_check 1.10 [get_lib_cells */$macro]
 }
 

@@ -13,6 +13,7 @@ run                             stage reached   LIST_SIZE  cells       WNS clk  
 2026-12-22-first-synthesis      synthesis       4          72,863      --        --        --    --          --     --    --
 2026-12-22-floorplan-grid       power grid      (empty)    8 macros    --        --        --    --          --     --    26.5%
 2026-12-22-first-placement      placement       4          57,741      -167 ps   +128 ps   -9.4  not run     --     --    49.3%
+2026-12-22-mapping-target       placement       4          57,336      -63 ps    +275 ps   -2.0  not run     --     --    49%
 ==============================  ==============  =========  ==========  ========  ========  ====  ==========  =====  ====  ===========
 
 TNS is in ns. The cell counts of the synthesis runs are per module before flattening, and the placement's
