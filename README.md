@@ -32,8 +32,8 @@ review table is doc/design_review.rst. The reference model is in model/.
 | hold at SS and FF, routing, DRC, LVS | signoff PASS | not run yet | |
 
 The block is **not signed off**. The flow ends at placement: the scripts for scan stitching, clock tree, routing,
-GDS and the hand-off views are in flow/ but have not been run on the design, and the whole `signoff run` has not
-been run. The placed setup slack misses its target by 7 ps in the survivor loop (register file read selects, crossbar
+GDS and the hand-off views are in flow/ and have been tried on the placed database, but none is verified or
+part of the Makefile yet, and the whole `signoff run` has not been run. The placed setup slack misses its target by 7 ps in the survivor loop (register file read selects, crossbar
 and leaf), and the register file's read-through-PE-to-write path is still negative; one pipeline register in the
 leaf path would fit the loop's spare cycle. runs/2026-12-22-first-placement.rst and
 runs/2026-12-22-mapping-target.rst give the worst paths. The surviving mutant 104 changes only the level-1 pointers between a clear and their first
