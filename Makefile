@@ -74,6 +74,6 @@ cts route final views signoff:
 	@echo "make $@: this stage is not part of the flow yet; the flow ends at placement (make place)"
 	@exit 1
 
-# Only the flow's own files: other work shares build/flow
+# Synthesis through placement only; later stages keep their files in the same folder
 clean:
-	rm -rf $(BUILD)/[0-9]_* $(LOGS)
+	rm -rf $(BUILD)/[1-5]_* $(LOGS)/[1-5]_* $(LOGS)/check_floorplan.log

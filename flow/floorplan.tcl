@@ -21,7 +21,6 @@ index_units $build_dir/1_synth.hierarchy.tsv
 # Area after scan replacement
 set cell_area [insts_area [$block getInsts]]
 set macro_area 0.0
-set macro_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -97,12 +96,15 @@ proc one_macro {master pattern} {
 # RE buffers and the estimate SRAM: west third, against the north edge, pins facing east
 set channel 12.0
 set x $core_llx
+set front_macro_area 0.0
 foreach name {u_rebuf_a u_rebuf_b u_est} {
   set inst [one_macro fakeram_256x128 *.$name.*]
   lassign [macro_size $inst] width height
   put_macro $inst $x [expr {$core_ury - $height}] MY
   set x [expr {$x + $width + $channel}]
+  set front_macro_area [expr {$front_macro_area + $width * $height}]
 }
+set front_macro_area [expr {$front_macro_area + 2 * $channel * $height}]
 set front_macros_east [expr {$x - $channel}]
 
 # Channel LLRs and the upper-stage banks flank the decoder column, mirrored in the west and upright in the
@@ -136,7 +138,6 @@ proc region_area {modules} {
 
 # Column positions from the area of the logic on each side: the front end to the west, the decoder between
 # the flanks, and the rest (settings, pass control, egress, path state) with the keep-out to the east.
-set scl_path [unit_paths scl_decoder]
 set front_path [unit_paths front_end]
 set front_area [insts_area [insts_under $front_path]]
 set decoder_area 0.0
@@ -148,8 +149,7 @@ foreach module {scl_regfile scl_pe_array scl_leaf pm_sort scl_ctrl} {
 set decoder_demand [expr {[region_area {scl_regfile scl_pe_array scl_leaf pm_sort}] + [region_area scl_ctrl] * $region_density / $target_utilization}]
 set east_area [expr {$cell_area - $front_area - $decoder_area}]
 set grown [expr {1.0 + $growth_allowance}]
-set free_area [expr {$core_width * $core_height}]
-set west_demand [expr {$front_area * $grown / $target_utilization + 3 * 16.72 * 84.0 + 2 * $channel * 84.0}]
+set west_demand [expr {$front_area * $grown / $target_utilization + $front_macro_area}]
 set center_demand [expr {$decoder_demand + [llength [concat $west_flank $east_flank]] * ($bank_width + 4.0) * $bank_height}]
 set east_demand [expr {$east_area * $grown / $target_utilization + $keepout_size * $keepout_size}]
 set total_demand [expr {$west_demand + $center_demand + $east_demand}]
@@ -238,7 +238,8 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 # Decoder regions. The processing elements and leaf take the bottom of the column, the register file the
 # rest above them, and the path-metric sort a block at the east side of the register file, on the edge it
 # shares with the leaf, towards the result pins. A single east bank leaves the space above it to the column.
-# Each region holds its own cells at the target density, besides the macros in it, and other cells may share it.
+# Each region holds its own cells at the region density, apart from the macros, and other cells may share it.
+set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]

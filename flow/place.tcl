@@ -51,9 +51,12 @@ estimate_parasitics -placement
 report_slack_per_clock
 write_db $build_dir/5_place_global.odb
 
-# Port buffers and electrical repair
+# Port buffers and electrical repair. Both modes hold scan_en by case analysis, which keeps buffer_ports and
+# repair_design off its 9,700 loads, so it is released while they run.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Repair buffers can land over the 84 um RE buffers, up to 160 rows from a free row
 set displacement {1000 400}
@@ -67,6 +70,12 @@ unset_dont_use $slvt_cells
 repair_timing -setup -repair_tns 100 -max_passes 10
 detailed_placement -max_displacement $displacement
 stamp "setup repair"
+
+# Legalizing the resized cells in the full regions gives back tens of ps, so a shorter round follows
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 5
+detailed_placement -max_displacement $displacement
+stamp "second setup repair"
 check_placement -verbose
 connect_supplies
 check_supplies

@@ -37,19 +37,19 @@ Timing at SS
 Slow corner, 5% OCV, the SRAMs derated by 10%, 35 ps and 67 ps of setup uncertainty, ideal clocks and
 placement parasitics:
 
-========================================================  ==========  ==========
-figure                                                    after GPL   placed
-========================================================  ==========  ==========
-worst setup slack, ``clk``                                -894 ps     -167.4 ps
-worst setup slack, ``cfg_clk``                            123 ps      127.8 ps
-total negative slack                                                  -9,445 ps
-register file through the processing elements to itself              -115.4 ps
-register file through the leaf                                        -167.4 ps
-leaf into the path-metric sort                                        0.1 ps
-path-metric sort to the register file                                 -48.3 ps
-path-metric sort to the path state                                    165.6 ps
-SLVT share                                                            3.4%
-========================================================  ==========  ==========
+============================================  =========  =========
+figure                                        after GPL  placed
+============================================  =========  =========
+worst setup slack, ``clk``                    -894 ps    -167.4 ps
+worst setup slack, ``cfg_clk``                +123 ps    +127.8 ps
+total negative slack                                     -9,445 ps
+register file through the PE array to itself             -115.4 ps
+register file through the leaf                           -167.4 ps
+leaf into the path-metric sort                           +0.1 ps
+path-metric sort to the register file                    -48.3 ps
+path-metric sort to the path state                       +165.6 ps
+SLVT share                                               3.4%
+============================================  =========  =========
 
 The synthesized netlist met 130 ps of slack without wires, so nearly all of the miss comes from wires and
 fanout inside the decoder column. The worst paths, all in the survivor loop and the register file, are:

@@ -7,7 +7,7 @@ cover-code search), equalizes over two antennas and demaps to 6-bit LLRs, and th
 64-bit payload and checks its CRC-24. A failed candidate is re-encoded, used as pilots on every data RE and
 decoded again, for up to three passes. Results leave on a valid/ready port.
 
-![placement at four paths, macros grey, the south-east keep-out hatched](runs/2026-12-22-first-placement.png)
+![placement at four paths, macros grey, the south-east keep-out hatched](runs/2026-12-23-placement.png)
 
 The specification is doc/specification.rst, the ports and registers are in doc/interface.rst, and the design
 review table is doc/design_review.rst. The reference model is in model/.
@@ -17,12 +17,12 @@ review table is doc/design_review.rst. The reference model is in model/.
 | target | required | measured | run, commit |
 |---|---|---|---|
 | list size | 4 to 8, nearest 50,000 cells | 4 (108,010 / 89,984 / 72,863 cells at 8 / 6 / 4 on the first RTL) | runs/2026-12-22-first-synthesis.rst, f811fe8 |
-| cells | about 50,000 | 57,336 placed (before clock tree and hold repair) | runs/2026-12-22-mapping-target.rst, `make ci-flow` at 45cbe89 |
+| cells | about 50,000 | 57,576 placed (before clock tree and hold repair) | runs/2026-12-23-second-repair.rst, `make ci-flow` |
 | SRAM macros | eight | six (two upper-stage banks at four paths) | as above |
-| utilization | 52% | 49.2% placed, die 270.0 x 135.0 um | as above |
-| setup at SS, placed | about -56 ps on clk, -111 ps on cfg_clk | -62.9 ps on clk, +274.9 ps on cfg_clk, TNS -2.0 ns (estimate: SRAM views typical only) | as above |
-| register file read through PE to write | positive slack | -47.6 ps (-62.9 ps through the leaf) | as above |
-| SLVT share | at most 28% of cells | 2.5% placed | as above |
+| utilization | 52% | 49.5% placed, die 270.0 x 135.0 um | as above |
+| setup at SS, placed | about -56 ps on clk, -111 ps on cfg_clk | -5.9 ps on clk, +274.9 ps on cfg_clk, TNS -0.04 ns (estimate: SRAM views typical only) | as above |
+| register file read through PE to write | positive slack | +0.2 ps (-5.9 ps through the leaf) | as above |
+| SLVT share | at most 28% of cells | 2.2% placed | as above |
 | longest pass | 3,200 cycles | 2,919 (`bench_pass_cycles`) | signoff --only lock,design,bench, 760f376 |
 | three-pass candidate | 9,600 cycles | 8,419 (`bench_candidate_cycles`) | as above |
 | survivor loop | 8 cycles per information bit | 7, held by assertions in `scl_ctrl` | bench, 760f376 |
@@ -33,10 +33,10 @@ review table is doc/design_review.rst. The reference model is in model/.
 
 The block is **not signed off**. The flow ends at placement: the scripts for scan stitching, clock tree, routing,
 GDS and the hand-off views are in flow/ and have been tried on the placed database, but none is verified or
-part of the Makefile yet, and the whole `signoff run` has not been run. The placed setup slack misses its target by 7 ps in the survivor loop (register file read selects, crossbar
-and leaf), and the register file's read-through-PE-to-write path is still negative; one pipeline register in the
-leaf path would fit the loop's spare cycle. runs/2026-12-22-first-placement.rst and
-runs/2026-12-22-mapping-target.rst give the worst paths. The surviving mutant 104 changes only the level-1 pointers between a clear and their first
+part of the Makefile yet, and the whole `signoff run` has not been run. Placed setup meets its target, but the survivor loop's paths sit at 0 to -6 ps before the clock tree (register
+file read selects with about 45 loads, the crossbar and the leaf); copies of the select registers, a pre-decoded
+select or a register in the leaf path within the loop's spare cycle would give the tree room.
+runs/2026-12-23-second-repair.rst gives the worst paths. The surviving mutant 104 changes only the level-1 pointers between a clear and their first
 write, which nothing reads. Open items of the checks that CI runs stand in signoff/pending and tb/pending.
 
 ## Required tools
