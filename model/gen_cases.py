@@ -1,13 +1,17 @@
 """Generate the case sets of tests/cases from fixed seeds."""
 
 import argparse
+import math
 import os
 import sys
 from dataclasses import dataclass
 
 import numpy as np
 
-from pscch_model import INFO_BITS, Settings, decode_stream, payload_word
+from pscch_model import (
+    DMRS_SUBCARRIERS, INFO_BITS, LLR_LIMIT, METRIC_LIMIT, Receiver, Settings, decode_stream, info_positions,
+    payload_word, rate_match, re_position, scrambling_sequence, split_stream,
+)
 from pscch_tx import (
     choose_code_length, frozen_mask, modulate, n_select_of, random_channel, random_payload, receive,
 )
@@ -116,6 +120,15 @@ def framing():
     ], scramble_id=0x2024, check="framing")
 
 
+def limits():
+    return CaseSet(12, 3, [
+        Candidate(1403, snr_db=15, amplitude=100000, note="clipped, estimates at the positive limit"),
+        Candidate(1420, kind="costly", noise=False, amplitude=8000, note="not a codeword, metrics saturate"),
+        Candidate(1411, snr_db=10),
+        Candidate(1404, snr_db=15, amplitude=100000, note="clipped, estimates at the positive limit"),
+    ], llr_offset=2, scramble_id=0x6B1D, check="limits")
+
+
 def n256s():
     return CaseSet(3, 3, [Candidate(1300 + i, snr_db=snr) for i, snr in enumerate((10, -12, 6, -10, 8, -14, -11, 4))],
                    scramble_id=0x0C3D, check="repeats")
@@ -133,6 +146,7 @@ SETS = {
     "ties": ties,
     "framing": framing,
     "n256s": n256s,
+    "limits": limits,
 }
 
 
@@ -149,6 +163,56 @@ def build_settings(case_set):
     return settings
 
 
+def frozen_penalty(llrs, leaves):
+    """Metric that path 0 collects when the first leaves are all frozen, from LLRs in code bit order."""
+    if leaves <= 0:
+        return 0
+    if len(llrs) == 1:
+        return max(-int(llrs[0]), 0)
+    half = len(llrs) // 2
+    a, b = llrs[:half], llrs[half:]
+    magnitude = np.minimum(np.abs(a), np.abs(b))
+    left = np.where((a < 0) ^ (b < 0), -magnitude, magnitude)
+    right = np.clip(a + b, -LLR_LIMIT, LLR_LIMIT)
+    return frozen_penalty(left, min(leaves, half)) + frozen_penalty(right, leaves - half)
+
+
+def costly_word(settings, seed):
+    """Code bits, not a codeword, whose frozen leaves ahead of the first information bit cost path 0 as much as
+    a local search over single sign changes finds. The upper half is zero, so the root's left child takes the
+    signs of the lower half."""
+    half = settings.code_length // 2
+    leaves = info_positions(settings.frozen_mask, settings.code_length)[0]
+    rng = np.random.default_rng(seed)
+    llrs = rng.choice([-LLR_LIMIT, LLR_LIMIT], half)
+    best = frozen_penalty(llrs, leaves)
+    improved = True
+    while improved:
+        improved = False
+        for i in range(half):
+            llrs[i] = -llrs[i]
+            penalty = frozen_penalty(llrs, leaves)
+            if penalty > best:
+                best = penalty
+                improved = True
+            else:
+                llrs[i] = -llrs[i]
+    return [int(v < 0) for v in llrs] + [0] * half
+
+
+def word_symbols(settings, code_bits, payload, slot, cover):
+    """The DMRS of a candidate with the given code bits on its data REs."""
+    symbols = modulate(settings, payload, slot, cover)
+    coded = rate_match(code_bits, settings.coded_bits)
+    scrambled = [b ^ c for b, c in zip(coded, scrambling_sequence(settings))]
+    j = 0
+    for t in range(settings.beats):
+        if re_position(t, settings.prb_count)[2] not in DMRS_SUBCARRIERS:
+            symbols[t] = complex(1 - 2 * scrambled[2 * j], 1 - 2 * scrambled[2 * j + 1]) / math.sqrt(2)
+            j += 1
+    return symbols
+
+
 def build_candidate(settings, spec):
     """Beats of one candidate as (tdata, tlast, tuser), with what was sent."""
     rng = np.random.default_rng(spec.seed)
@@ -159,6 +223,9 @@ def build_candidate(settings, spec):
     channel.noise = spec.noise
     if spec.kind == "zero":
         words = [0] * settings.beats
+    elif spec.kind == "costly":
+        symbols = word_symbols(settings, costly_word(settings, spec.seed), payload, slot, cover)
+        words = receive(settings, symbols, channel, rng)
     else:
         words = receive(settings, modulate(settings, payload, slot, cover), channel, rng)
     if spec.beat_change < 0:
@@ -179,7 +246,22 @@ def write(path, lines, command):
         handle.write("\n".join(header(command) + lines) + "\n")
 
 
-def check_set(name, case_set, results, sent):
+def pass_one_limits(settings, beats, list_size):
+    """Per candidate, the estimates at the positive limit and path 0's metric before the first information bit,
+    both in pass 1."""
+    receiver = Receiver(settings, list_size)
+    leaves = info_positions(settings.frozen_mask, settings.code_length)[0]
+    limits = []
+    for words, slot in split_stream(beats):
+        trace = {}
+        receiver.decode(words, slot, trace)
+        first = trace["passes"][0]
+        at_limit = sum(value == 2047 for pair in first["estimates"].values() for value in pair)
+        limits.append((at_limit, frozen_penalty(np.array(first["channel"]), leaves)))
+    return limits
+
+
+def check_set(name, case_set, results, sent, limits):
     good = [r for r in results if not r.frame_error]
     matches = [r.crc_ok and r.payload == payload_word(p) for r, p in zip(results, sent)]
     rule = case_set.check
@@ -207,6 +289,15 @@ def check_set(name, case_set, results, sent):
         three = sum(r.passes == 3 for r in results)
         first = sum(m and r.passes == 1 for r, m in zip(results, matches))
         return three >= 2 and first >= 2, f"{three} take three passes, {first} decoded in pass 1"
+    if rule == "limits":
+        met = True
+        for spec, result, match, (at_limit, penalty) in zip(case_set.candidates, results, matches, limits):
+            if spec.kind == "costly":
+                met = met and penalty > METRIC_LIMIT and not result.crc_ok
+            else:
+                met = met and match and result.passes == 1 and (at_limit > 0) == (spec.amplitude > 32767)
+        return met, f"estimates at the limit {[a for a, _ in limits]}, metrics before the first information " \
+            f"bit {[p for _, p in limits]}"
     if rule == "framing":
         expected = [c.beat_change != 0 for c in case_set.candidates]
         errors = [r.frame_error and r.passes == 0 and not r.crc_ok and r.payload == 0 for r in results]
@@ -254,13 +345,14 @@ def generate(name, out, list_size, command):
         zero = spec.kind == "zero"
         snr = "-" if not spec.noise or zero else f"{spec.snr_db:g}"
         amplitude = "0" if zero else f"{spec.amplitude:.0f}"
-        sent_payload = "-" if zero else f"{payload_word(payload):016x}"
+        sent_payload = "-" if spec.kind != "signal" else f"{payload_word(payload):016x}"
         exponent = "-" if result.frame_error else str(result.exponent)
         info.append(f"{index} {slot} {'-' if zero else cover} {amplitude} {snr} {exponent} {result.passes} "
                     f"{int(result.crc_ok)} {int(result.first_pass_ok)} {sent_payload} {'; '.join(notes)}")
     write(os.path.join(folder, "info.txt"), info, command)
 
-    met, summary = check_set(name, case_set, results, sent)
+    limits = pass_one_limits(settings, beats, list_size) if case_set.check == "limits" else None
+    met, summary = check_set(name, case_set, results, sent, limits)
     print(f"{name:9s} {len(results):2d} candidates, {len(beats):5d} beats, "
           f"passes {[r.passes for r in results]}: {summary}{'' if met else '  NOT MET'}")
     return met

@@ -33,7 +33,7 @@ signoff_step() {
 
 step model_selftest python3 model/selftest.py
 step cases_reproduce bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases >/dev/null && diff -r -x README.rst tests/cases build/ci/cases'
-step signoff_function signoff_step build/signoff/ci-function --only lock,design,bench,mutants
+step signoff_function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
 step flow_to_placement make ci-flow NUM_THREADS="$threads"
 step signoff_early signoff_step build/signoff/ci-early --early build/flow/5_place.odb
 step floorplan_check make check-floorplan

@@ -31,3 +31,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties the outputs low"
+
+[[coverage.exclude]]
+module = "chan_est"
+text = ["end else if (stage4_low) begin"]
+reason = "the negative estimate limit cannot be reached: a sample component is at least -2^(e+1), so every term of a PRB sum (1024 q, or at most 512 |qI| + 887 |qQ| <= 887 x 2^(e+2) for a DMRS RE of cover 1 or 2) is at least -1024 x 2^(e+2); pass 1 sums 3 terms and shifts 21845 S right by e+16, passes 2 and 3 sum 12 terms and shift by e+18, which gives at least -65535 / 16 = -4095.9 either way, so shifted never falls below -4096"
+
+[[coverage.exclude]]
+module = "scl_regfile"
+text = ["value <= level4_write ? beta16 : combine_data;"]
+reason = "partial-sum word 0 is level 4, which only level4_write fills; a combination writes word 2^(t-4) - 1 + w for a node of level t = 5 to 8 (scl_ctrl), that is words 1 to 30, so with scan_en low the gate of word 0 never opens without level4_write"
