@@ -150,7 +150,7 @@ set decoder_demand [expr {[region_area {scl_regfile scl_pe_array scl_leaf pm_sor
 set east_area [expr {$cell_area - $front_area - $decoder_area}]
 set grown [expr {1.0 + $growth_allowance}]
 set west_demand [expr {$front_area * $grown / $target_utilization + $front_macro_area}]
-set center_demand [expr {$decoder_demand + [llength [concat $west_flank $east_flank]] * ($bank_width + 4.0) * $bank_height}]
+set center_demand [expr {$decoder_demand + [llength [concat $west_flank $east_flank]] * ($bank_width + 2.0 + $pin_halo) * $bank_height}]
 set east_demand [expr {$east_area * $grown / $target_utilization + $keepout_size * $keepout_size}]
 set total_demand [expr {$west_demand + $center_demand + $east_demand}]
 set west_edge [expr {$core_llx + $core_width * $west_demand / $total_demand}]
@@ -239,11 +239,19 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 # rest above them, and the path-metric sort a block at the east side of the register file, on the edge it
 # shares with the leaf, towards the result pins. A single east bank leaves the space above it to the column.
 # Each region holds its own cells at the region density, apart from the macros, and other cells may share it.
+# A macro's box is widened on its pin edge (east when mirrored) by the pin halo, less the 2 um halo that
+# every side gets below.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] x1 y1 x2 y2
+    if {[$inst getOrient] eq "MY"} {
+      set x2 [expr {$x2 + $pin_halo - 2.0}]
+    } else {
+      set x1 [expr {$x1 - $pin_halo + 2.0}]
+    }
+    lappend macro_boxes [list $x1 $y1 $x2 $y2]
   }
 }
 proc free_area {x1 y1 x2 y2} {
@@ -326,15 +334,17 @@ if {[llength $east_flank] == 1} {
   set column_urx $east_edge
 }
 set column_width [expr {$column_urx - $column_llx}]
-set pe_top [top_for_area $column_llx $core_lly $column_urx [region_area {scl_pe_array scl_leaf}]]
+# The processing and register file regions also take the gap between the west flank's macros
+set region_llx $west_edge
+set pe_top [top_for_area $region_llx $core_lly $column_urx [region_area {scl_pe_array scl_leaf}]]
 set sort_area [region_area pm_sort]
 set sort_width [expr {ceil(min(sqrt($sort_area), $column_width / 2.0) / $site_width) * $site_width}]
 set sort_west [expr {$column_urx - $sort_width}]
 set sort_top [top_for_area $sort_west $pe_top $column_urx $sort_area]
-make_region processing [list [list $column_llx $core_lly $column_urx $pe_top]] {scl_pe_array scl_leaf}
-make_region regfile [list [list $column_llx $pe_top $sort_west $core_ury] [list $sort_west $sort_top $column_urx $core_ury]] scl_regfile
+make_region processing [list [list $region_llx $core_lly $column_urx $pe_top]] {scl_pe_array scl_leaf}
+make_region regfile [list [list $region_llx $pe_top $sort_west $core_ury] [list $sort_west $sort_top $column_urx $core_ury]] scl_regfile
 make_region sort [list [list $sort_west $pe_top $column_urx $sort_top]] pm_sort
 puts [format "register file region holds %.0f um2 for %.0f um2 at the target density" \
-  [expr {[free_area $column_llx $pe_top $sort_west $core_ury] + [free_area $sort_west $sort_top $column_urx $core_ury]}] [region_area scl_regfile]]
+  [expr {[free_area $region_llx $pe_top $sort_west $core_ury] + [free_area $sort_west $sort_top $column_urx $core_ury]}] [region_area scl_regfile]]
 
 write_stage $build_dir/2_floorplan.odb

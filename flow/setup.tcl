@@ -69,8 +69,11 @@ set keepout_size 25.0
 set tap_distance 25
 set row_min_width 14.0
 
-# Decoder regions are sized for their cells, with placement padding, at this density
-set region_density 0.5
+# Decoder regions are sized for their cells, with placement padding, at this density. At 0.5 the register
+# file region came out 17% short and global routing overflowed at the banks' pin edges.
+set region_density 0.45
+# Cell-free strip in front of each macro's pin edge, where the pin wires turn into the column
+set pin_halo 8.0
 
 # Port edges, first match wins
 set pin_sides {re_* west res_* east axil_* north irq north clk north cfg_clk north rst_n north cfg_rst_n north
