@@ -6,6 +6,8 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export NUM_THREADS ?= 8
+# Extra arguments of the signoff command, for example --record to renew runs/signoff.csv
+SIGNOFF_ARGS ?=
 export FLOW_BUILD := build/flow
 export TMPDIR := /tmp
 export LIST_SIZE ?=
@@ -18,8 +20,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 COMMON := flow/setup.tcl flow/util.tcl
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan pdn scan place image ci-flow check-floorplan check-settings ci clean \
-	cts route final views signoff
+.PHONY: all synth floorplan pdn scan place image ci-flow check-floorplan check-settings ci clean signoff
 
 all: place
 
@@ -69,11 +70,18 @@ ci-flow: $(BUILD)/5_place.odb $(BUILD)/5_place.shift.ok
 ci:
 	scripts/ci.sh
 
-# Stages that follow placement are not written yet
-cts route final views signoff:
-	@echo "make $@: this stage is not part of the flow yet; the flow ends at placement (make place)"
-	@exit 1
+include flow/backend.mk
+include flow/checks.mk
 
-# Synthesis through placement only; later stages keep their files in the same folder
+# Everything from a clean checkout to GDS and the views, the sign-off command, then the project's own checks.
+# Both run to the end, and the target fails if either does.
+signoff: views
+	@mkdir -p build/signoff; \
+	signoff run signoff/pscch_dec.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/signoff.out; \
+	verdict=$${PIPESTATUS[0]}; \
+	$(MAKE) --no-print-directory project-checks; \
+	checks=$$?; \
+	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
+
 clean:
-	rm -rf $(BUILD)/[1-5]_* $(LOGS)/[1-5]_* $(LOGS)/check_floorplan.log
+	rm -rf $(BUILD) build/checks build/signoff

@@ -343,6 +343,30 @@ LLRs. Every bank sees one address per cycle, and each path takes its copy throug
 register. Stages of 16 LLRs and below, all partial sums, the path metrics and the pointers sit in the standard-cell
 register file ``scl_regfile``.
 
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long east to west, sized from the synthesized cell area with 12% allowed for
+scan, the clock tree and repair, so that standard cells and macros fill 52% of the core. Data flows west to
+east. The three 256x128 macros stand against the north edge in the west third, mirrored so that their pins
+face east, with 15 um pin channels between them. The front end fills the rest of the
+west third, next to the RE pins on the west edge.
+
+The decoder column follows. The channel LLR macro and bank 0 stand on its west side, mirrored, one at the top
+and one at the bottom, and bank 1 stands east of the column just above the keep-out, upright, so that every
+bank's pins face the processing elements. Each bank has an 8 um cell-free strip in front of its pin edge. The
+processing elements and leaf take the foot of the column, the register file the rest of it, including the gap
+between the west macros, and the path-metric sort sits on the register file's east side, towards the result
+pins. These three are placement regions at a density of 0.45 during global placement, and they are released
+before the scan stitch, so that later buffers can stand among their cells. Control, path state, the
+re-encoder, the configuration registers and the result register fill the east part. AXI4-Lite, the interrupt,
+the clocks and the resets are on the north edge, the result port on the east edge above bank 1, and the scan
+ports on the south edge. The 25 x 25 um keep-out at the south-east corner carries a placement blockage and
+routing blockages on M1 to M4.
+
+The power grid has M1 rails, M5 and M6 straps over cells and macros, and M8 and M9 straps, with the block's
+VDD and VSS pins on M9. Signals route on M2 to M7.
+
 Clocks and resets
 -----------------
 
@@ -367,6 +391,13 @@ reset           minimum length                  effect of this reset alone
                                                 the ones it holds and the one it decodes, without results, and
                                                 goes idle. A result already waiting at ``res_valid`` still leaves.
 ==============  ==============================  ==================================================================
+
+Each clock has its own tree from its north-edge pin, built on the placed design with the wires estimated on
+M5. Before the tree, every clock gate is sized to the LVT ``ICGx4`` above 16 loads and ``ICGx2`` below, because the
+wrapper's ``ICGx1`` left gated registers about 100 ps behind the others. The SRAM clock pins are taken off the
+tree builder and hang afterwards on their own leaf buffers, each tapped from the point of the tree that brings
+the pin about 30 ps ahead of the register mean at FF. A chain of buffers at the ``cfg_clk`` root brings its mean
+register arrival to that of ``clk`` at SS, so paths between the clocks see the skew of one tree.
 
 ``cfg_rst_n`` reaches the core through its registered copy, so the core's own reset is the AND of both
 registered resets, except in ``res_egress``, which only ``rst_n`` resets. The stream source must restart at a

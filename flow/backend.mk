@@ -1,4 +1,4 @@
-# Scan chains, clock tree, routing, final database, hand-off views and the scan and reset simulations
+# Scan chains, clock tree, routing, final database and hand-off views
 
 FLOW_BUILD ?= build/flow
 NUM_THREADS ?= 4
@@ -9,7 +9,7 @@ FLOW_COMMON := flow/setup.tcl flow/util.tcl constraints/func.sdc
 
 # openroad_stage(script, log name, extra environment)
 openroad_stage = mkdir -p $(FLOW_BUILD)/logs && \
-  ($(PIN) env NUM_THREADS=$(NUM_THREADS) $(3) openroad -no_splash -exit $(1)) > $(FLOW_BUILD)/logs/$(2).log 2>&1 || \
+  ($(PIN) env NUM_THREADS=$(NUM_THREADS) $(3) openroad -no_init -no_splash -exit $(1)) > $(FLOW_BUILD)/logs/$(2).log 2>&1 || \
   (tail -30 $(FLOW_BUILD)/logs/$(2).log; exit 1)
 
 $(FLOW_BUILD)/6_stitch.odb $(FLOW_BUILD)/6_stitch.chains.tsv &: $(FLOW_BUILD)/5_place.odb flow/stitch.tcl $(FLOW_COMMON)
@@ -38,7 +38,7 @@ $(VIEWS)/pscch_dec_%.lib: $(VIEWS)/pscch_dec.spef $(VIEWS)/pscch_dec.views.sdc f
 $(FLOW_BUILD)/logs/views_TT.log: $(VIEWS)/pscch_dec.spef $(VIEWS)/pscch_dec.views.sdc flow/views.tcl
 	$(call openroad_stage,flow/views.tcl,views_TT,VIEW=TT)
 
-.PHONY: stitch cts global-route route final views scan-sim reset-sim
+.PHONY: stitch cts global-route route final views
 stitch: $(FLOW_BUILD)/6_stitch.odb
 cts: $(FLOW_BUILD)/7_cts.odb
 global-route: $(FLOW_BUILD)/8_grt.odb
@@ -46,9 +46,3 @@ route: $(FLOW_BUILD)/8_route.odb
 final: $(FLOW_BUILD)/9_final.gds
 views: $(VIEWS)/pscch_dec.v $(VIEWS)/pscch_dec.lef $(VIEWS)/pscch_dec_SS.lib $(VIEWS)/pscch_dec_FF.lib \
   $(FLOW_BUILD)/logs/views_TT.log
-
-scan-sim: $(VIEWS)/pscch_dec.v $(FLOW_BUILD)/6_stitch.chains.tsv
-	$(PIN) tclsh scripts/scan_shift_sim.tcl $(VIEWS)/pscch_dec.v $(FLOW_BUILD)/6_stitch.chains.tsv $(FLOW_BUILD)/scan_sim
-
-reset-sim: $(VIEWS)/pscch_dec.v
-	$(PIN) tclsh scripts/reset_sim.tcl $(VIEWS)/pscch_dec.v $(FLOW_BUILD)/reset_sim

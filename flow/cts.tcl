@@ -10,49 +10,8 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tap_lead 30.0
-set hold_margin 15.0
+set hold_margin 5.0
 set setup_margin 0.0
-
-# Cells added inside a placement region join its group, because the legalizer keeps all other cells out
-proc join_regions {} {
-  set boxes {}
-  foreach group [$::block getGroups] {
-    set region [$group getRegion]
-    if {$region ne "NULL"} {
-      lappend boxes [list $group [lindex [$region getBoundaries] 0]]
-    }
-  }
-  foreach inst [$::block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
-    lassign [$inst getLocation] x y
-    foreach entry $boxes {
-      lassign $entry group box
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        break
-      }
-    }
-  }
-}
-
-# Legalization. Some spots beside the SRAM pins take no new cell within the default search window,
-# so a failed pass is repeated with a window of about 80 um.
-proc legalize {} {
-  join_regions
-  if {[catch {detailed_placement} message]} {
-    puts "legalization with the default window failed ($message), repeated with a wider one"
-    detailed_placement -max_displacement {80 80}
-  }
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 proc new_cell {master name x y} {
   set inst [odb::dbInst_create $::block $master $name]
@@ -60,6 +19,17 @@ proc new_cell {master name x y} {
   $inst setPlacementStatus PLACED
   return $inst
 }
+
+# Clock gate strength. The wrapper's ICGx1 in RVT took 65 ps to drive its subtree at SS and left the
+# gated registers behind the others, so each gate becomes an LVT ICG sized by its load count.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set loads [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  $inst swapMaster [$db findMaster [expr {$loads > 16 ? "ICGx4_ASAP7_75t_L" : "ICGx2_ASAP7_75t_L"}]]
+  incr gates
+}
+puts "$gates clock gates sized"
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers,
 # so their clock pins leave it and return on taps of the register tree
@@ -118,6 +88,59 @@ proc report_latencies {label} {
   }
 }
 report_latencies "mean insertion after tree"
+
+proc tree_outputs {net} {
+  set found [dict create $net 1]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match sram_clock_* [$inst getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && ![dict exists $found $out]} {
+        dict set found $out 1
+        lappend queue $out
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc net_arrival {net corner} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return 0.0
+  }
+  return [arrival [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] $corner]
+}
+
+proc distance {net x y} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+  } else {
+    set box [[$driver getInst] getBBox]
+  }
+  return [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+}
+
+# Tap of the tree whose arrival lies nearest the wanted one, with a small cost for distance
+proc nearest_tap {taps wanted} {
+  set choice ""
+  set best 1e9
+  foreach tap $taps {
+    lassign $tap net time microns
+    set cost [expr {abs($time - $wanted) + 0.05 * $microns}]
+    if {$cost < $best} {
+      set best $cost
+      set choice $tap
+    }
+  }
+  return $choice
+}
+
 
 # cfg_clk's tree is smaller and so earlier. A chain of buffers at its root brings its mean arrival to clk's
 # at SS, so that paths between the domains see no more skew than paths inside one.
@@ -220,58 +243,6 @@ report_latencies "mean insertion after match"
 # SRAM taps. Each SRAM clock pin gets its own leaf buffer beside the macro, fed from the point of its
 # former net's tree that brings the pin about the lead ahead of the register mean at FF, where the macros'
 # 50 ps of hold binds. The first tap is estimated, and three rounds of measurement correct it.
-proc tree_outputs {net} {
-  set found [dict create $net 1]
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match sram_clock_* [$inst getName]]} continue
-      set out [[$inst findITerm Y] getNet]
-      if {$out ne "NULL" && ![dict exists $found $out]} {
-        dict set found $out 1
-        lappend queue $out
-      }
-    }
-  }
-  return [dict keys $found]
-}
-
-proc net_arrival {net corner} {
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    return 0.0
-  }
-  return [arrival [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] $corner]
-}
-
-proc distance {net x y} {
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    set box [[lindex [$net getBTerms] 0] getBBox]
-  } else {
-    set box [[$driver getInst] getBBox]
-  }
-  return [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
-}
-
-# Tap of the tree whose arrival lies nearest the wanted one, with a small cost for distance
-proc nearest_tap {taps wanted} {
-  set choice ""
-  set best 1e9
-  foreach tap $taps {
-    lassign $tap net time microns
-    set cost [expr {abs($time - $wanted) + 0.05 * $microns}]
-    if {$cost < $best} {
-      set best $cost
-      set choice $tap
-    }
-  }
-  return $choice
-}
-
 proc sram_offset {sram corner} {
   return [expr {[arrival [sta::find_pin [$sram getName]/clk] $corner] - [dict get [mean_latency clk] $corner]}]
 }
@@ -364,7 +335,11 @@ report_clock_skew -hold
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Half the scan hops (QN straight to the next SI) sit within 15 ps of their hold limit at FF. The kit's
+# HB delay cells, barred with the other *xp* cells, fix them with far fewer instances than BUFx2 chains.
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells HB*]
 legalize
 check_placement
 estimate_parasitics -placement

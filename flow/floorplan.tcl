@@ -94,7 +94,8 @@ proc one_macro {master pattern} {
 }
 
 # RE buffers and the estimate SRAM: west third, against the north edge, pins facing east
-set channel 12.0
+# Pin channels between the RE buffer macros. Rows need 14 um beside the 2 um halos, so these hold no cells.
+set channel 15.0
 set x $core_llx
 set front_macro_area 0.0
 foreach name {u_rebuf_a u_rebuf_b u_est} {
@@ -167,12 +168,17 @@ foreach inst $west_flank {
   set y [expr {$y - $bank_height - $flank_gap}]
 }
 
-# A single east bank sits at the bottom, beside the processing elements
-set east_x [expr {$east_edge - $bank_width}]
-set positions [expr {[llength $east_flank] == 1 ? "bottom" : "top bottom"}]
-foreach inst $east_flank position $positions {
-  set y [expr {$position eq "top" ? $core_ury - $bank_height : $core_lly}]
-  put_macro $inst $east_x $y R0
+# A single east bank stands east of the column, just above the keep-out, so that its pins face the processing
+# elements across the whole column. At the foot of the column it faced bank 0's pins across a 20 um slot,
+# where global routing overflowed.
+if {[llength $east_flank] == 1} {
+  set east_x $east_edge
+  put_macro [lindex $east_flank 0] $east_x [expr {$core_lly + $keepout_size + $channel}] R0
+} else {
+  set east_x [expr {$east_edge - $bank_width}]
+  foreach inst $east_flank y [list [expr {$core_ury - $bank_height}] $core_lly] {
+    put_macro $inst $east_x $y R0
+  }
 }
 set column_llx [expr {$west_edge + $bank_width}]
 set column_urx $east_x
@@ -229,7 +235,12 @@ set core_middle [expr {$die_width / 2.0}]
 set axil_x [expr {min($east_edge + 2.0, $core_urx - 60.0)}]
 set clock_pins [port_names {clk cfg_clk rst_n cfg_rst_n}]
 set_io_pin_constraint -pin_names [port_names {re_*}] -region left:[expr {$core_lly + 2}]-$west_top
-set_io_pin_constraint -pin_names [port_names {res_*}] -region right:[expr {$keepout_size + 2}]-[expr {$core_ury - 2}]
+# Result pins stay clear of an east bank on the east edge
+set result_bottom [expr {$keepout_size + 2}]
+if {[llength $east_flank] == 1} {
+  set result_bottom [expr {[ord::dbu_to_microns [[[lindex $east_flank 0] getBBox] yMax]] + 2}]
+}
+set_io_pin_constraint -pin_names [port_names {res_*}] -region right:$result_bottom-[expr {$core_ury - 2}]
 set_io_pin_constraint -pin_names [port_names {axil_* irq}] -region top:$axil_x-[expr {$core_urx - 2}]
 set_io_pin_constraint -pin_names $clock_pins -region top:[expr {$core_middle - 4}]-[expr {$core_middle + 4}]
 set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:[expr {$core_llx + 2}]-[expr {$die_width - $keepout_size - 2}]

@@ -3,41 +3,9 @@
 source flow/util.tcl
 
 set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "global"}]
-set hold_margin 10.0
+set hold_margin 5.0
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-
-# Cells added inside a placement region join its group, because the legalizer keeps all other cells out
-proc join_regions {} {
-  set boxes {}
-  foreach group [$::block getGroups] {
-    set region [$group getRegion]
-    if {$region ne "NULL"} {
-      lappend boxes [list $group [lindex [$region getBoundaries] 0]]
-    }
-  }
-  foreach inst [$::block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
-    lassign [$inst getLocation] x y
-    foreach entry $boxes {
-      lassign $entry group box
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        break
-      }
-    }
-  }
-}
-
-# Legalization. Some spots beside the SRAM pins take no new cell within the default search window,
-# so a failed pass is repeated with a window of about 80 um.
-proc legalize {} {
-  join_regions
-  if {[catch {detailed_placement} message]} {
-    puts "legalization with the default window failed ($message), repeated with a wider one"
-    detailed_placement -max_displacement {80 80}
-  }
-}
 
 proc setup_session {odb} {
   load_stage $odb
@@ -76,7 +44,9 @@ if {$stage eq "global"} {
   legalize_and_reroute
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100
+  unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells HB*]
   legalize_and_reroute
   estimate_parasitics -global_routing
   report_stage "global route after repair"

@@ -13,45 +13,17 @@ set chain_count 8
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 
-# Cells added inside a placement region join its group, because the legalizer keeps all other cells out
-proc join_regions {} {
-  set boxes {}
-  foreach group [$::block getGroups] {
-    set region [$group getRegion]
-    if {$region ne "NULL"} {
-      lappend boxes [list $group [lindex [$region getBoundaries] 0]]
-    }
+# The decoder's placement regions have done their job once global placement has put the register file
+# beside the processing elements. Kept, they would hold every later buffer (scan, clock tree, hold) out
+# of the register file, or in it only where its members leave room, and legalization then moved cells
+# up to 64 um. Their cells stay where they are.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  puts "placement region [$group getName] released with [llength [$group getInsts]] cells"
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
   }
-  foreach inst [$::block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
-    lassign [$inst getLocation] x y
-    foreach entry $boxes {
-      lassign $entry group box
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        break
-      }
-    }
-  }
-}
-
-# Legalization. Some spots beside the SRAM pins take no new cell within the default search window,
-# so a failed pass is repeated with a window of about 80 um.
-proc legalize {} {
-  join_regions
-  if {[catch {detailed_placement} message]} {
-    puts "legalization with the default window failed ($message), repeated with a wider one"
-    detailed_placement -max_displacement {80 80}
-  }
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 # Clock port net behind a clock pin, through clock gates and buffers
@@ -270,13 +242,6 @@ proc new_net {name} {
   return $net
 }
 
-# A new cell beside a chain's flop is legalized within the flop's placement region
-proc join_group {inst near} {
-  if {[$near getGroup] ne "NULL"} {
-    [$near getGroup] addInst $inst
-  }
-}
-
 proc new_cell {master name x y} {
   set inst [odb::dbInst_create $::block $master $name]
   $inst setLocation $x $y
@@ -319,7 +284,6 @@ proc scan_input_net {bterm near} {
   }
   set index [regsub -all {\D} [$bterm getName] ""]
   set buffer [new_cell $::buffer_master scan_in_buffer_$index {*}[$near getLocation]]
-  join_group $buffer $near
   [$buffer findITerm A] connect $net
   set out [new_net scan_in_buffered_$index]
   [$buffer findITerm Y] connect $out
@@ -347,7 +311,6 @@ proc drive_output {bterm source near} {
   if {$net eq [$bterm getNet]} {
     set index [regsub -all {\D} [$bterm getName] ""]
     set buffer [new_cell $::buffer_master scan_out_buffer_$index {*}[$near getLocation]]
-    join_group $buffer $near
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
   } else {
@@ -373,7 +336,6 @@ dict for {chain entry} $chains {
       set last [lindex $previous_flop 0]
       lassign [center $last] x y
       set lockup [new_cell $lockup_master scan_lockup_$chain $x $y]
-      join_group $lockup $last
       [$lockup findITerm D] connect $previous
       [$lockup findITerm CLK] connect [dict get $roots [lindex $previous_flop 1]]
       set previous [output_net $lockup]

@@ -273,3 +273,21 @@ proc write_placement_shapes {file hierarchy} {
   }
   close $out
 }
+
+# Legalization. New cells beside the SRAM pins can lie far from a free row, so a failed pass is repeated
+# with a window of 80 um.
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    puts "legalization with the default window failed ($message), repeated with a wider one"
+    detailed_placement -max_displacement {80 80}
+  }
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}

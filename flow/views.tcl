@@ -64,7 +64,11 @@ if {$view eq "files"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  file delete $spef
   write_spef $spef
+  if {![file exists $spef]} {
+    error "no parasitics extracted from $odb"
+  }
 
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc

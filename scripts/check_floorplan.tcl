@@ -5,7 +5,7 @@ set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/
 set results {}
 proc item {name ok detail} {
   lappend ::results [list $name $ok]
-  puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  puts "check $name: [expr {$ok ? "PASS" : "FAIL"}] $detail"
 }
 
 if {[catch {
@@ -15,7 +15,7 @@ if {[catch {
   }
   read_db $odb
 } message]} {
-  puts "FAIL read $odb: $message"
+  puts "check read: FAIL $odb: $message"
   exit 1
 }
 set block [ord::get_db_block]
@@ -35,8 +35,34 @@ proc overlaps {box x1 y1 x2 y2} {
   return [expr {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]}]
 }
 
-# Utilization: cells, taps and macros over the core, fill and decap left out
+# Shapes of a routed net's wire, each its layers and its box
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
+# Utilization: cells and macros over the core, fill, decap and tap cells left out
 set area 0.0
+set taps 0.0
 set slvt 0
 set cells 0
 set plain_flops {}
@@ -45,13 +71,17 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[string match FILLER* $name] || [string match DECAP* $name]} continue
+  if {[string match TAPCELL* $name]} {
+    set taps [expr {$taps + [um [$master getWidth]] * [um [$master getHeight]]}]
+    continue
+  }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock] || [string match TAPCELL* $name]} continue
+  if {[$master isBlock]} continue
   incr cells
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt
   }
-  if {[regexp {^(DFF|DHL|DLL)} $name]} {
+  if {[regexp {^(DFF|DHL|DLL)} $name] && ![string match scan_lockup_* [$inst getName]]} {
     lappend plain_flops [$inst getName]
   } elseif {[string match SDF* $name]} {
     incr scan_flops
@@ -60,8 +90,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$area / $core_area}]
 item utilization [expr {abs($utilization - $target_utilization) <= $utilization_band}] \
-  [format "%.1f%% of %.0f um2, target %.0f%% +- %.0f" [expr {100 * $utilization}] $core_area \
-    [expr {100 * $target_utilization}] [expr {100 * $utilization_band}]]
+  [format "%.1f%% of %.0f um2, target %.0f%% +- %.0f (taps of %.0f um2 left out)" [expr {100 * $utilization}] \
+    $core_area [expr {100 * $target_utilization}] [expr {100 * $utilization_band}] $taps]
 
 # Outline
 set ratio [expr {double([$die dx]) / [$die dy]}]
@@ -96,8 +126,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[overlaps $shape $x1 $y1 $x2 $y2] && ([$shape isVia] || [[$shape getTechLayer] getName] in $low_layers)} {
+    foreach shape [wire_shapes $wire] {
+      lassign $shape layers left bottom right top
+      if {$left < $x2 && $x1 < $right && $bottom < $y2 && $y1 < $top
+          && [llength [lmap layer $layers {expr {$layer in $low_layers ? 1 : [continue]}}]]} {
         incr shapes
       }
     }
@@ -181,9 +213,13 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top} {
-        incr above
+    foreach shape [wire_shapes $wire] {
+      foreach layer [lindex $shape 0] {
+        set level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
+        if {$level > $top} {
+          incr above
+          break
+        }
       }
     }
   }
@@ -250,7 +286,8 @@ if {$ok} {
 }
 item regions $ok $detail
 
-# Scan replacement and the threshold-voltage budget
+# Scan replacement and the threshold-voltage budget. The lockup latches of a stitched database do not count
+# as plain storage.
 item scan_flops [expr {![llength $plain_flops] && $scan_flops > 0}] \
   "$scan_flops scan flops, [llength $plain_flops] plain[expr {[llength $plain_flops] ? " ([lrange $plain_flops 0 2])" : ""}]"
 item slvt_share [expr {$cells && $slvt <= 0.28 * $cells}] [format "%d of %d cells, %.1f%%, at most 28%%" $slvt $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}]]

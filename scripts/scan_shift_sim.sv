@@ -1,4 +1,4 @@
-// Shift random bits through every scan chain of the netlist and check each flop and each scan_out
+// Random bits through every scan chain, checked at each flop and at each scan_out
 `timescale 1ns / 1ps
 
 module scan_shift_sim_tb;
@@ -15,6 +15,7 @@ module scan_shift_sim_tb;
   reg        history [0:7][0:CYCLES - 1];
   integer    cycle;
   integer    errors = 0;
+  integer    chain_errors [0:7];
   integer    checked = 0;
   integer    chain;
   integer    seed = 1;
@@ -70,6 +71,7 @@ module scan_shift_sim_tb;
       checked = checked + 1;
       if (value !== expected) begin
         errors = errors + 1;
+        chain_errors[chain_index] = chain_errors[chain_index] + 1;
         if (errors <= 20) begin
           $display("chain %0d flop %0d holds %b, expected %b", chain_index, position, value, expected);
         end
@@ -78,6 +80,9 @@ module scan_shift_sim_tb;
   endtask
 
   initial begin
+    for (chain = 0; chain < 8; chain = chain + 1) begin
+      chain_errors[chain] = 0;
+    end
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
       @(negedge clk);
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
@@ -91,18 +96,19 @@ module scan_shift_sim_tb;
           checked = checked + 1;
           if (scan_out[chain] !== (history[chain][cycle - chain_length(chain) + 1] ^ chain_length(chain) % 2)) begin
             errors = errors + 1;
+            chain_errors[chain] = chain_errors[chain] + 1;
             if (errors <= 20) begin
               $display("scan_out[%0d] is %b in cycle %0d", chain, scan_out[chain], cycle);
             end
           end
         end
       end
-      if (cycle == LONGEST + 3) begin
+      if (cycle >= LONGEST && cycle < LONGEST + 8) begin
         check_flops;
       end
     end
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      $display("chain %0d: %0d flops", chain, chain_length(chain));
+      $display("chain %0d: %0d flops, %0d errors", chain, chain_length(chain), chain_errors[chain]);
     end
     $display("%0d cycles, %0d checks, %0d errors", CYCLES, checked, errors);
     if (errors == 0) begin

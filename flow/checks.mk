@@ -1,0 +1,44 @@
+# The project's own checks beside signoff: scan shift, reset, survivor loop and the final layout targets
+
+FLOW_BUILD ?= build/flow
+CHECKS_BUILD ?= build/checks
+# Optional CPU pinning, for example PIN="taskset -c 10-11"
+PIN ?=
+CHECK_NETLIST := $(FLOW_BUILD)/views/pscch_dec.v
+CHECK_CHAINS := $(FLOW_BUILD)/6_stitch.chains.tsv
+
+.PHONY: scan-sim reset-sim survivor-loop check-final project-checks
+
+scan-sim: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	$(PIN) tclsh scripts/scan_shift_sim.tcl $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS_BUILD)/scan_sim
+
+reset-sim: $(CHECK_NETLIST)
+	$(PIN) tclsh scripts/reset_sim.tcl $(CHECK_NETLIST) $(CHECKS_BUILD)/reset_sim
+
+survivor-loop:
+	$(PIN) tclsh scripts/survivor_loop.tcl $(CHECKS_BUILD)/survivor_loop
+
+# The SPEF of the views is read when it exists, otherwise the register-file path is an estimate
+check-final: $(FLOW_BUILD)/9_final.odb
+	CHECK_OUT=$(CHECKS_BUILD)/final $(PIN) openroad -no_init -no_splash -exit scripts/check_final.tcl
+
+# Every check line counts. A target that fails without a FAIL line, or prints no check at all, counts as one
+# failure.
+project-checks:
+	@mkdir -p $(CHECKS_BUILD); \
+	passed=0; \
+	failed=0; \
+	for target in scan-sim reset-sim survivor-loop check-final; do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target 2>&1 | tee $(CHECKS_BUILD)/$$target.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  target_passed=$$(grep -c '^check [a-z_]*: PASS' $(CHECKS_BUILD)/$$target.log); \
+	  target_failed=$$(grep -c '^check [a-z_]*: FAIL' $(CHECKS_BUILD)/$$target.log); \
+	  if [ $$target_failed -eq 0 ] && { [ $$status -ne 0 ] || [ $$target_passed -eq 0 ]; }; then \
+	    target_failed=1; \
+	  fi; \
+	  passed=$$((passed + target_passed)); \
+	  failed=$$((failed + target_failed)); \
+	done; \
+	echo "project checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
