@@ -20,7 +20,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 COMMON := flow/setup.tcl flow/util.tcl
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan pdn scan place image ci-flow check-floorplan check-settings ci clean signoff
+.PHONY: all synth floorplan pdn scan place image final-image ci-flow check-floorplan check-settings ci clean signoff
 
 all: place
 
@@ -30,6 +30,7 @@ pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/4_scan.odb
 place: $(BUILD)/5_place.odb
 image: $(BUILD)/5_place.png
+final-image: $(BUILD)/9_final.png
 
 $(BUILD)/1_synth.v: $(RTL) design.json flow/synth.tcl flow/setup.tcl flow/units.py
 	@mkdir -p $(LOGS)
@@ -51,6 +52,9 @@ $(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl constraints/func.sdc $(
 
 $(BUILD)/5_place.png: $(BUILD)/5_place.odb flow/image.py
 	klayout -zz -rd shapes=$(BUILD)/5_place.shapes.tsv -rd png=$@ -r flow/image.py
+
+$(BUILD)/9_final.png: $(BUILD)/9_final.odb flow/image.py
+	klayout -zz -rd shapes=$(BUILD)/9_final.shapes.tsv -rd png=$@ -r flow/image.py
 
 # Shift-mode constraints read cleanly on the placed design
 $(BUILD)/5_place.shift.ok: $(BUILD)/5_place.odb constraints/shift.sdc flow/check_shift.tcl $(COMMON)

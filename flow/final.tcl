@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # Routing fill went in before detailed routing. Gaps that legalization left are closed with plain fillers,
 # which hold nothing but the rails.
 set before [llength [$block getInsts]]
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 puts "fillers added after routing: [expr {[llength [$block getInsts]] - $before}]"
 connect_supplies
 
@@ -27,6 +27,7 @@ foreach net {VDD VSS} {
 }
 report_design_area
 
+write_placement_shapes $build_dir/9_final.shapes.tsv $build_dir/1_synth.hierarchy.tsv
 write_db $build_dir/9_final.odb
 write_def $build_dir/9_final.def
 

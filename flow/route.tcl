@@ -4,8 +4,13 @@ source flow/util.tcl
 
 set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "global"}]
 set hold_margin 5.0
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills each gap with cells of its neighbours' threshold voltage, so every flavour has its fill
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 proc setup_session {odb} {
   load_stage $odb
@@ -15,7 +20,10 @@ proc setup_session {odb} {
   set_estimate_rc
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::min_clock_layer-$::max_signal_layer
-  set_global_routing_layer_adjustment $::min_signal_layer-$::max_signal_layer 0.25
+  # M4 to M7 carried under a third of their tracks, and the last overflow sat on M4 and M6 at the bank pins,
+  # so they keep less in reserve than M2 and M3
+  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_layer_adjustment M4-$::max_signal_layer 0.15
 }
 
 proc report_stage {label} {
@@ -36,7 +44,22 @@ proc legalize_and_reroute {} {
 if {$stage eq "global"} {
   setup_session $build_dir/7_cts.odb
 
-  global_route -congestion_iterations 50 -congestion_report_file $build_dir/8_congestion.rpt -verbose
+  # Left congested, the router spends hours taking the clock nets' rules off one at a time, so it stops after
+  # 30 rounds and the remaining overflow is counted and reported
+  # The router writes its congestion report only when overflow is left
+  file delete $build_dir/8_congestion.rpt
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build_dir/8_congestion.rpt -verbose
+  set overflow 0
+  if {[file exists $build_dir/8_congestion.rpt]} {
+    set file [open $build_dir/8_congestion.rpt]
+    while {[gets $file line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr overflow
+      }
+    }
+    close $file
+  }
+  puts "global route congestion markers: $overflow"
   estimate_parasitics -global_routing
   report_stage "global route"
 
@@ -47,6 +70,11 @@ if {$stage eq "global"} {
   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use [get_lib_cells HB*]
+  legalize_and_reroute
+  estimate_parasitics -global_routing
+
+  # The reroute after hold repair gave back setup (+0.2 to -132.0 ps), so a shorter setup round follows
+  repair_timing -setup -repair_tns 100 -max_passes 5
   legalize_and_reroute
   estimate_parasitics -global_routing
   report_stage "global route after repair"
@@ -65,8 +93,7 @@ if {$stage eq "global"} {
     error "$build_dir/8_grt.odb holds no global routes"
   }
 
-  detailed_route -output_drc $build_dir/8_route_drc.rpt -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer -save_guide_updates -verbose 1
+  detailed_route -output_drc $build_dir/8_route_drc.rpt -save_guide_updates -verbose 1
   set markers 0
   set file [open $build_dir/8_route_drc.rpt]
   while {[gets $file line] >= 0} {

@@ -238,7 +238,7 @@ proc write_placement_shapes {file hierarchy} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       set name macros
-    } elseif {[string match TAPCELL* [$master getName]]} {
+    } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       continue
     } else {
       set name other
