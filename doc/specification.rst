@@ -410,3 +410,12 @@ Every flip-flop is a scan flip-flop, stitched after placement into eight balance
 ``scan_out[7:0]``, which the RTL declares and ties low. A chain that passes from one clock to the other gets a
 lockup latch. Clock gates use the kit's ICG behind the ``clock_gate`` wrapper, whose test enable is ``scan_en``,
 so every register shifts while ``scan_en`` is high. The ``shift`` mode runs both clocks at 100 MHz.
+
+RTL freeze
+----------
+
+The RTL and the macro models are frozen at commit 0299d52, whose ``rtl/`` and ``sim/`` are those of 567683c. A
+later change to them needs a reason from a timing or layout report, a review finding or a failing test, and is
+recorded in runs/. The outline at freeze is 270.0 x 135.0 um (36,450 um2 of die, 35,580 um2 of core), sized by
+the floorplan stage for 52% utilization after scan, clock tree and repair. Standard cells and macros filled
+49.1% of the core after placement.
