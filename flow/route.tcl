@@ -34,19 +34,11 @@ proc report_stage {label} {
   report_slack_per_clock
 }
 
-# The router's own incremental mode keeps the guides of nets that the placer leaves alone
-proc legalize_and_reroute {} {
-  global_route -start_incremental
-  legalize
-  global_route -end_incremental -congestion_report_file $::build_dir/8_congestion_incremental.rpt
-}
-
 if {$stage eq "global"} {
   setup_session $build_dir/7_cts.odb
 
   # Left congested, the router spends hours taking the clock nets' rules off one at a time, so it stops after
-  # 30 rounds and the remaining overflow is counted and reported
-  # The router writes its congestion report only when overflow is left
+  # 30 rounds, and the markers of its congestion report (written only when overflow is left) are counted
   file delete $build_dir/8_congestion.rpt
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build_dir/8_congestion.rpt -verbose
   set overflow 0
@@ -63,21 +55,21 @@ if {$stage eq "global"} {
   estimate_parasitics -global_routing
   report_stage "global route"
 
-  repair_design
-  legalize_and_reroute
-  estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100
-  unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use [get_lib_cells HB*]
-  legalize_and_reroute
-  estimate_parasitics -global_routing
-
-  # The reroute after hold repair gave back setup (+0.2 to -132.0 ps), so a shorter setup round follows
-  repair_timing -setup -repair_tns 100 -max_passes 5
-  legalize_and_reroute
-  estimate_parasitics -global_routing
-  report_stage "global route after repair"
+  # Repair inside the router's incremental mode, which must start before the netlist changes: started after
+  # them, it kept the old routes of repaired nets, and setup read +0.2 ps before the reroute and -224.7 ps
+  # after it. A second round repairs what the reroute moved.
+  foreach round {1 2} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -repair_tns 100
+    unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use [get_lib_cells HB*]
+    legalize
+    global_route -end_incremental -congestion_report_file $build_dir/8_congestion_incremental.rpt
+    estimate_parasitics -global_routing
+    report_stage "global route after repair round $round"
+  }
 
   # Fill goes in before detailed routing, because decap cells added around finished wires can break
   # their spacing

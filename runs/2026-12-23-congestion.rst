@@ -47,3 +47,23 @@ On that placement the route stage converged with no overflow::
     M6              674675        115146           17.07%             0 /  0 /  0
     Total          4729618        955899           20.21%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 669121 um
+
+Repair after global routing
+---------------------------
+
+The setup repair at global route reached +0.2 ps, and the incremental reroute after it gave back -132.0 ps, a
+second round -224.7 ps (TNS -5.05 ns). The reroute was started after the repair had changed the netlist, so the
+router kept stale routes of the repaired nets: the worst path ran through ``AO21x1`` cells 25 um apart whose
+nets read 22 to 24 fF. The stage now starts the incremental mode before each repair round and runs two rounds.
+On the same clock tree database (3 threads, 49 minutes):
+
+==============================  ===========================  ===========================
+figure                          repair, then reroute         repair inside incremental
+==============================  ===========================  ===========================
+WNS ``clk``, first round        -132.0 ps                    -227.7 ps
+WNS ``clk``, second round       -224.7 ps                    -70.6 ps
+TNS, second round               -5.05 ns                     -0.47 ns
+hold, second round              -4.5 ps                      -7.0 ps
+==============================  ===========================  ===========================
+
+The detailed route of the next session starts from this global route.

@@ -26,6 +26,7 @@ run                         stage reached   LIST_SIZE  cells     WNS clk    WNS 
 2026-12-23-clock-tree       clock tree      4          --        -5.2 ps    +183.8 ps    -0.05 ns  +4.3 ps  --        --      --
 2026-12-23-congestion       global route    4          61,399    -224.7 ps  +125.6 ps    -5.05 ns  -4.5 ps  0         --      --
 2026-12-23-detailed-route   detailed route  4          61,399    --         --           --        --       0         47,258  --
+2026-12-23-congestion       global route    4          --        -70.6 ps   --           -0.47 ns  -7.0 ps  0         --      --
 ==========================  ==============  =========  ========  =========  ===========  ========  =======  ========  ======  ===========
 
 The cell counts of the synthesis runs are per module before flattening, and the placement's
