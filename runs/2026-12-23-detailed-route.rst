@@ -24,7 +24,9 @@ mostly end-of-line keep-outs, shorts and spacing on M2 to M4::
     Total wire length = 565653 um.
     Total number of vias = 758754.
 
-Whether the later rounds converge is not known yet. The worst setup path at global route runs from the sort
+The second round had brought them to 30,074 at 90% of its area after 56 minutes when the run was stopped,
+because the global route under it had been replaced (runs/2026-12-23-congestion.rst, de4943e). Whether the
+later rounds converge is not known yet. The worst setup path at global route runs from the sort
 into the register file through ``AO21x1`` cells that drive 22 to 24 fF after the last reroute (slews of 350 to
 388 ps at SS), so a repair of the design after that reroute, or an ECO round on the routed database, is the
 next step for timing.
