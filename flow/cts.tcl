@@ -13,13 +13,6 @@ set tap_lead 30.0
 set hold_margin 5.0
 set setup_margin 0.0
 
-proc new_cell {master name x y} {
-  set inst [odb::dbInst_create $::block $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
 # Clock gate strength. The wrapper's ICGx1 in RVT took 65 ps to drive its subtree at SS and left the
 # gated registers behind the others, so each gate becomes an LVT ICG sized by its load count.
 set gates 0
@@ -140,7 +133,6 @@ proc nearest_tap {taps wanted} {
   }
   return $choice
 }
-
 
 # cfg_clk's tree is smaller and so earlier. A chain of buffers at its root brings its mean arrival to clk's
 # at SS, so that paths between the domains see no more skew than paths inside one.

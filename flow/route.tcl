@@ -26,6 +26,19 @@ proc setup_session {odb} {
   set_global_routing_layer_adjustment M4-$::max_signal_layer 0.15
 }
 
+# Markers in a router report (congestion or DRC), each opened by a "violation type:" line
+proc count_markers {path} {
+  set markers 0
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $file
+  return $markers
+}
+
 proc report_stage {label} {
   puts "--- $label"
   report_worst_slack -max
@@ -41,16 +54,7 @@ if {$stage eq "global"} {
   # 30 rounds, and the markers of its congestion report (written only when overflow is left) are counted
   file delete $build_dir/8_congestion.rpt
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build_dir/8_congestion.rpt -verbose
-  set overflow 0
-  if {[file exists $build_dir/8_congestion.rpt]} {
-    set file [open $build_dir/8_congestion.rpt]
-    while {[gets $file line] >= 0} {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr overflow
-      }
-    }
-    close $file
-  }
+  set overflow [expr {[file exists $build_dir/8_congestion.rpt] ? [count_markers $build_dir/8_congestion.rpt] : 0}]
   puts "global route congestion markers: $overflow"
   estimate_parasitics -global_routing
   report_stage "global route"
@@ -86,15 +90,7 @@ if {$stage eq "global"} {
   }
 
   detailed_route -output_drc $build_dir/8_route_drc.rpt -save_guide_updates -verbose 1
-  set markers 0
-  set file [open $build_dir/8_route_drc.rpt]
-  while {[gets $file line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $file
-  puts "router markers after detailed routing: $markers"
+  puts "router markers after detailed routing: [count_markers $build_dir/8_route_drc.rpt]"
 
   # ASAP7's technology LEF has no antenna rules and the kit no diode, so any violation stops the flow
   set antennas [check_antennas -report_file $build_dir/8_antennas.rpt]

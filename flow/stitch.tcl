@@ -242,13 +242,6 @@ proc new_net {name} {
   return $net
 }
 
-proc new_cell {master name x y} {
-  set inst [odb::dbInst_create $::block $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
 # Output net of an element of the chain
 proc output_net {inst} {
   set pin [expr {[[$inst getMaster] getName] eq [$::lockup_master getName] ? "Q" : "QN"}]

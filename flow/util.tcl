@@ -291,3 +291,54 @@ proc driver_of {net} {
   }
   return ""
 }
+
+proc new_cell {master name x y} {
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Ports off the edge that pin_sides gives them, ports without a pin, and the port count. Supply pins must
+# lie on the supply pin layer instead.
+proc port_side_faults {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set wrong {}
+  set unplaced {}
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    incr ports
+    set side ""
+    foreach {pattern edge} $::pin_sides {
+      if {[string match $pattern $name]} {
+        set side $edge
+        break
+      }
+    }
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      lappend boxes {*}[$bpin getBoxes]
+    }
+    if {![llength $boxes]} {
+      lappend unplaced $name
+      continue
+    }
+    foreach box $boxes {
+      set layer [[$box getTechLayer] getName]
+      if {$name in {VDD VSS}} {
+        if {$layer ne $::supply_pin_layer} {
+          lappend wrong "$name on $layer"
+        }
+        continue
+      }
+      set distance [dict create west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+        south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+      if {$side eq "" || [dict get $distance $side] != 0} {
+        lappend wrong "$name not on the [expr {$side eq "" ? "any listed" : $side}] edge"
+      }
+    }
+  }
+  return [list $wrong $unplaced $ports]
+}

@@ -206,42 +206,7 @@ run_check keepout {
 
 # Port edges
 run_check pin_sides {
-  set wrong {}
-  set unplaced {}
-  set ports 0
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    incr ports
-    set side ""
-    foreach {pattern edge} $pin_sides {
-      if {[string match $pattern $name]} {
-        set side $edge
-        break
-      }
-    }
-    set boxes {}
-    foreach bpin [$bterm getBPins] {
-      lappend boxes {*}[$bpin getBoxes]
-    }
-    if {![llength $boxes]} {
-      lappend unplaced $name
-      continue
-    }
-    foreach box $boxes {
-      set layer [[$box getTechLayer] getName]
-      if {$name in {VDD VSS}} {
-        if {$layer ne $supply_pin_layer} {
-          lappend wrong "$name on $layer"
-        }
-        continue
-      }
-      set distance [dict create west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
-        south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
-      if {$side eq "" || [dict get $distance $side] != 0} {
-        lappend wrong "$name not on the [expr {$side eq "" ? "any listed" : $side}] edge"
-      }
-    }
-  }
+  lassign [port_side_faults] wrong unplaced ports
   check pin_sides [expr {![llength $wrong] && ![llength $unplaced] && $ports}] \
     "$ports ports, [llength $wrong] misplaced[expr {[llength $wrong] ? " ([lrange $wrong 0 3])" : ""}], [llength $unplaced] unplaced"
 }

@@ -157,40 +157,7 @@ item keepout [expr {![llength $intruders] && !$shapes && ![llength $missing] && 
   "[llength $intruders] cells, $shapes shapes on M1-M4, routing blockages [expr {[llength $missing] ? "missing on $missing" : "on M1-M4"}], placement blockage [expr {$hard ? "present" : "missing"}]"
 
 # Port edges
-set wrong {}
-set unplaced {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set side ""
-  foreach {pattern edge} $pin_sides {
-    if {[string match $pattern $name]} {
-      set side $edge
-      break
-    }
-  }
-  set boxes {}
-  foreach bpin [$bterm getBPins] {
-    lappend boxes {*}[$bpin getBoxes]
-  }
-  if {![llength $boxes]} {
-    lappend unplaced $name
-    continue
-  }
-  foreach box $boxes {
-    set layer [[$box getTechLayer] getName]
-    if {$name in {VDD VSS}} {
-      if {$layer ne $supply_pin_layer} {
-        lappend wrong "$name on $layer"
-      }
-      continue
-    }
-    set at [dict create west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
-      south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
-    if {$side eq "" || [dict get $at $side] != 0} {
-      lappend wrong "$name not on the $side edge"
-    }
-  }
-}
+lassign [port_side_faults] wrong unplaced
 item pin_sides [expr {![llength $wrong] && ![llength $unplaced]}] \
   "[llength $wrong] misplaced[expr {[llength $wrong] ? " ([lrange $wrong 0 4])" : ""}], [llength $unplaced] unplaced"
 
