@@ -32,6 +32,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties the outputs low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and cfg_clk (specification, Test); they are transparent while the clock is low and hold the shifted bit across the clock change"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the AXI4-Lite responses are OKAY (0) or SLVERR (2) only (interface, Ports), so bit 0 is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "addresses are byte addresses of 32-bit registers and bits 1:0 are ignored (interface, AXI4-Lite)"
+
 [[coverage.exclude]]
 module = "chan_est"
 text = ["end else if (stage4_low) begin"]
