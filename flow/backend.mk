@@ -4,6 +4,8 @@ FLOW_BUILD ?= build/flow
 NUM_THREADS ?= 4
 # Optional CPU pinning of the long stages, for example PIN="taskset -c 11-14"
 PIN ?=
+# ECO_REPAIR=0 makes the ECO stage pass the routed database on unrepaired
+ECO_REPAIR ?= 1
 VIEWS := $(FLOW_BUILD)/views
 FLOW_COMMON := flow/setup.tcl flow/util.tcl constraints/func.sdc
 
@@ -24,7 +26,11 @@ $(FLOW_BUILD)/8_grt.odb: $(FLOW_BUILD)/7_cts.odb flow/route.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/8_grt.odb flow/route.tcl $(FLOW_COMMON)
 	$(call openroad_stage,flow/route.tcl,8_route,ROUTE_STAGE=detail)
 
-$(FLOW_BUILD)/9_final.odb $(FLOW_BUILD)/9_final.def $(FLOW_BUILD)/9_final.gds &: $(FLOW_BUILD)/8_route.odb flow/final.tcl $(FLOW_COMMON)
+# Timing ECO on the routed database (passes it unchanged when nothing is violated)
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_route.odb flow/eco.tcl $(FLOW_COMMON)
+	$(call openroad_stage,flow/eco.tcl,8_eco,ECO_REPAIR=$(ECO_REPAIR))
+
+$(FLOW_BUILD)/9_final.odb $(FLOW_BUILD)/9_final.def $(FLOW_BUILD)/9_final.gds &: $(FLOW_BUILD)/8_eco.odb flow/final.tcl $(FLOW_COMMON)
 	$(call openroad_stage,flow/final.tcl,9_final)
 
 # Netlist, SPEF, SDC and LEF first; then one session a corner for the Liberty models and the TT report
@@ -38,11 +44,12 @@ $(VIEWS)/pscch_dec_%.lib: $(VIEWS)/pscch_dec.spef $(VIEWS)/pscch_dec.views.sdc f
 $(FLOW_BUILD)/logs/views_TT.log: $(VIEWS)/pscch_dec.spef $(VIEWS)/pscch_dec.views.sdc flow/views.tcl
 	$(call openroad_stage,flow/views.tcl,views_TT,VIEW=TT)
 
-.PHONY: stitch cts global-route route final views
+.PHONY: stitch cts global-route route eco final views
 stitch: $(FLOW_BUILD)/6_stitch.odb
 cts: $(FLOW_BUILD)/7_cts.odb
 global-route: $(FLOW_BUILD)/8_grt.odb
 route: $(FLOW_BUILD)/8_route.odb
+eco: $(FLOW_BUILD)/8_eco.odb
 final: $(FLOW_BUILD)/9_final.gds
 views: $(VIEWS)/pscch_dec.v $(VIEWS)/pscch_dec.lef $(VIEWS)/pscch_dec_SS.lib $(VIEWS)/pscch_dec_FF.lib \
   $(FLOW_BUILD)/logs/views_TT.log

@@ -327,11 +327,7 @@ report_clock_skew -hold
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-# Half the scan hops (QN straight to the next SI) sit within 15 ps of their hold limit at FF. The kit's
-# HB delay cells, barred with the other *xp* cells, fix them with far fewer instances than BUFx2 chains.
-unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells HB*]
+repair_hold $hold_margin
 legalize
 check_placement
 estimate_parasitics -placement

@@ -2,7 +2,7 @@
 
 source flow/util.tcl
 
-load_stage $build_dir/8_route.odb
+load_stage $build_dir/8_eco.odb
 set block [ord::get_db_block]
 
 # Routing fill went in before detailed routing. Gaps that legalization left are closed with plain fillers,

@@ -4,14 +4,6 @@ source flow/util.tcl
 
 set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "global"}]
 set hold_margin 5.0
-# The placer fills each gap with cells of its neighbours' threshold voltage, so every flavour has its fill
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-
 proc setup_session {odb} {
   load_stage $odb
   set ::block [ord::get_db_block]
@@ -19,11 +11,7 @@ proc setup_session {odb} {
   read_constraints func
   set_estimate_rc
   set_dont_use $::dont_use_cells
-  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::min_clock_layer-$::max_signal_layer
-  # M4 to M7 carried under a third of their tracks, and the last overflow sat on M4 and M6 at the bank pins,
-  # so they keep less in reserve than M2 and M3
-  set_global_routing_layer_adjustment M2-M3 0.25
-  set_global_routing_layer_adjustment M4-$::max_signal_layer 0.15
+  set_routing
 }
 
 # Markers in a router report (congestion or DRC), each opened by a "violation type:" line
@@ -66,9 +54,7 @@ if {$stage eq "global"} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -repair_tns 100
-    unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
-    repair_timing -hold -hold_margin $hold_margin
-    set_dont_use [get_lib_cells HB*]
+    repair_hold $hold_margin
     legalize
     global_route -end_incremental -congestion_report_file $build_dir/8_congestion_incremental.rpt
     estimate_parasitics -global_routing
@@ -77,7 +63,7 @@ if {$stage eq "global"} {
 
   # Fill goes in before detailed routing, because decap cells added around finished wires can break
   # their spacing
-  filler_placement $fill_cells
+  filler_placement [fill_masters]
   check_placement
   connect_supplies
   check_supplies
@@ -89,8 +75,12 @@ if {$stage eq "global"} {
     error "$build_dir/8_grt.odb holds no global routes"
   }
 
-  detailed_route -output_drc $build_dir/8_route_drc.rpt -save_guide_updates -verbose 1
-  puts "router markers after detailed routing: [count_markers $build_dir/8_route_drc.rpt]"
+  # Each of the router's first rounds takes 40 to 60 minutes on 12 threads (47,000 markers after the first,
+  # 41,000 at 40% of the second), so this stage stops after ROUTE_ROUNDS rounds and saves the database with
+  # its markers counted. The ECO stage's router starts from these wires and takes the markers down.
+  set rounds [expr {[info exists ::env(ROUTE_ROUNDS)] ? $::env(ROUTE_ROUNDS) : 2}]
+  detailed_route -output_drc $build_dir/8_route_drc.rpt -save_guide_updates -verbose 1 -droute_end_iter $rounds
+  puts "router markers after $rounds rounds of detailed routing: [count_markers $build_dir/8_route_drc.rpt]"
 
   # ASAP7's technology LEF has no antenna rules and the kit no diode, so any violation stops the flow
   set antennas [check_antennas -report_file $build_dir/8_antennas.rpt]

@@ -342,3 +342,31 @@ proc port_side_faults {} {
   }
   return [list $wrong $unplaced $ports]
 }
+
+# Fill and decap cells in every flavour, since the placer fills each gap with cells of its neighbours' threshold
+# voltage
+proc fill_masters {} {
+  set masters {}
+  foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend masters ${cell}_ASAP7_75t_$vt
+    }
+  }
+  return $masters
+}
+
+# Routing layers and the global router's reserves. M4 to M7 carried under a third of their tracks, and the last
+# overflow sat on M4 and M6 at the bank pins, so they keep less in reserve than M2 and M3.
+proc set_routing {} {
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::min_clock_layer-$::max_signal_layer
+  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_layer_adjustment M4-$::max_signal_layer 0.15
+}
+
+# Hold repair. Half the scan hops (QN straight to the next SI) sit within 15 ps of their hold limit at FF. The
+# kit's HB delay cells, barred with the other *xp* cells, fix them with far fewer instances than BUFx2 chains.
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use [get_lib_cells HB*]
+}

@@ -63,6 +63,7 @@ if {$view eq "files"} {
   write_verilog -remove_cells $physical_cells $views_dir/$design.v
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   file delete $spef
   write_spef $spef
