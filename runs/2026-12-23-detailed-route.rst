@@ -30,3 +30,37 @@ later rounds converge is not known yet. The worst setup path at global route run
 into the register file through ``AO21x1`` cells that drive 22 to 24 fF after the last reroute (slews of 350 to
 388 ps at SS), so a repair of the design after that reroute, or an ECO round on the routed database, is the
 next step for timing.
+
+Second detailed route
+---------------------
+
+A second start on the global route of de4943e (no overflow, WNS -70.6 ps, TNS -0.47 ns) ran the same way
+and was stopped at 40% of its second round, 1 h 20 min in, when it was clear that the whole route would not
+end in time for a sign-off run in the same working session::
+
+    make route NUM_THREADS=12 PIN="taskset -c 0-11"
+    round 0: 46,922 markers after 42 min
+    round 1: 41,172 markers at 40%, 19 min in
+
+The stage now stops after a fixed number of rounds (``ROUTE_ROUNDS``) and writes the database with its
+markers counted, so that the ECO stage's incremental router takes them further, and a sign-off run can judge
+the routed layout as it stands. The third start::
+
+    make route NUM_THREADS=14 PIN="taskset -c 0-13"      ROUTE_ROUNDS=2, bcf78d5
+
+===========  ========  ========  ======================================================
+round        time      markers   largest kinds
+===========  ========  ========  ======================================================
+pin access   5 min     --        683 unique instance patterns
+0            42 min    46,922    eolKeepOut M2 9,120, Short M2 4,434, eolKeepOut M4 4,324
+1            63 min    27,366    eolKeepOut M4 4,086, eolKeepOut M2 3,693, Short M2 2,326
+2            43 min    26,261    the same kinds; the router wrote 24,684 markers after post-processing
+===========  ========  ========  ======================================================
+
+The third round took only 1,105 markers off (27,366 to 26,261), so the route does not converge at this
+placement: the markers sit mostly among the register-file and sort cells and the channel-LLR bank wires
+(mostly x 165 to 240 um, y 40 to 100 um in the sign-off run's lists). The next step is the placement, not more rounds:
+cells there are packed at the region's limit while the layout picture (runs/2026-12-23-routed-layout.png)
+shows free rows around them. The database went on, with the ECO stage passing it unrepaired
+(``make final NUM_THREADS=14 ECO_REPAIR=0``, 6 minutes), to the sign-off run of runs/2026-12-23-signoff-run.rst.
+Extracted at the ECO stage: WNS -138.8 ps on clk, +148.5 ps on cfg_clk, TNS -9.69 ns, hold -23.0 ps.
