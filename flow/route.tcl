@@ -76,12 +76,12 @@ if {$stage eq "global"} {
   }
 
   # Each of the router's first rounds takes 40 to 60 minutes on 12 threads (47,000 markers after the first,
-  # 41,000 at 40% of the second), so this stage stops after ROUTE_ROUNDS rounds and saves the database with
-  # its markers counted. The ECO stage's router starts from these wires and takes the markers down. The last
-  # round is numbered from 0, so the default of 2 runs three rounds.
-  set rounds [expr {[info exists ::env(ROUTE_ROUNDS)] ? $::env(ROUTE_ROUNDS) : 2}]
-  detailed_route -output_drc $build_dir/8_route_drc.rpt -save_guide_updates -verbose 1 -droute_end_iter $rounds
-  puts "router markers after $rounds rounds of detailed routing: [count_markers $build_dir/8_route_drc.rpt]"
+  # 41,000 at 40% of the second), so this stage stops after round ROUTE_LAST_ROUND (rounds count from 0, so the
+  # default of 2 runs three) and saves the database with its markers counted. The ECO stage's router starts
+  # from these wires and takes the markers down.
+  set last_round [expr {[info exists ::env(ROUTE_LAST_ROUND)] ? $::env(ROUTE_LAST_ROUND) : 2}]
+  detailed_route -output_drc $build_dir/8_route_drc.rpt -save_guide_updates -verbose 1 -droute_end_iter $last_round
+  puts "router markers after rounds 0 to $last_round of detailed routing: [count_markers $build_dir/8_route_drc.rpt]"
 
   # ASAP7's technology LEF has no antenna rules and the kit no diode, so any violation stops the flow
   set antennas [check_antennas -report_file $build_dir/8_antennas.rpt]

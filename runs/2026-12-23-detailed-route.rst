@@ -42,7 +42,7 @@ end in time for a sign-off run in the same working session::
     round 0: 46,922 markers after 42 min
     round 1: 41,172 markers at 40%, 19 min in
 
-The stage now stops after a fixed number of rounds (``ROUTE_ROUNDS``) and writes the database with its
+The stage now stops after a fixed last round (``ROUTE_LAST_ROUND``, named ``ROUTE_ROUNDS`` at bcf78d5) and writes the database with its
 markers counted, so that the ECO stage's incremental router takes them further, and a sign-off run can judge
 the routed layout as it stands. The third start::
 
