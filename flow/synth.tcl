@@ -27,10 +27,23 @@ read_slang --keep-hierarchy --no-implicit-memories --ignore-assertions --top $to
 setattr -unset init
 hierarchy -check -top $top
 
+# Registers with one next state kept apart. Merged, the dropped register (scl_busy beside decoding,
+# reading_slot beside the last group's read_rows) turns up in the RTL comparison as a free input in the
+# fan-in of others. Both registers of a pair need the attribute.
+setattr -set keep 1 {*/c:$driver$scl_busy} {*/c:$driver$decoding} {*/c:$driver$reading_slot} {*/c:$driver$read_rows*}
+
 # Coarse and fine synthesis per module. Kogge-Stone carry trees in place of ripple adders.
 set adder_map $flow_home/platforms/common/lcu_kogge_stone.v
 synth -top $top -booth -noabc -extra-map $adder_map -run :check
 opt -purge
+
+# Flip-flops named after the register bit that they hold, so that the final netlist can be compared with the
+# RTL register by register (the enumeration below names every other cell cell_N)
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+# Single-bit unpacked arrays (logic above [2]) flatten with element 0 as the top bit, so their flip-flops
+# would carry the other element's name. They stay unnamed.
+yosys rename -hide {eq_demap*/c:above*_reg} {eq_demap*/c:below*_reg}
 
 # Flip-flops onto DFFHQNx1, which has a scan twin
 set dont_use_args {}
