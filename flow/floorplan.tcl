@@ -247,8 +247,8 @@ set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:[expr {$co
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Decoder regions. The processing elements and leaf take the bottom of the column, the register file the
-# rest above them, and the path-metric sort a block at the east side of the register file, on the edge it
-# shares with the leaf, towards the result pins. A single east bank leaves the space above it to the column.
+# part above them, and the path-metric sort a strip at the east side of the register file, towards the
+# result pins. A single east bank leaves the space above it to the column.
 # Each region holds its own cells at the region density, apart from the macros, and other cells may share it.
 # A macro's box is widened on its pin edge (east when mirrored) by the pin halo, less the 2 um halo that
 # every side gets below.
@@ -345,17 +345,24 @@ if {[llength $east_flank] == 1} {
   set column_urx $east_edge
 }
 set column_width [expr {$column_urx - $column_llx}]
-# The processing and register file regions also take the gap between the west flank's macros
-set region_llx $west_edge
-set pe_top [top_for_area $region_llx $core_lly $column_urx [region_area {scl_pe_array scl_leaf}]]
-set sort_area [region_area pm_sort]
-set sort_width [expr {ceil(min(sqrt($sort_area), $column_width / 2.0) / $site_width) * $site_width}]
-set sort_west [expr {$column_urx - $sort_width}]
-set sort_top [top_for_area $sort_west $pe_top $column_urx $sort_area]
-make_region processing [list [list $region_llx $core_lly $column_urx $pe_top]] {scl_pe_array scl_leaf}
-make_region regfile [list [list $region_llx $pe_top $sort_west $core_ury] [list $sort_west $sort_top $column_urx $core_ury]] scl_regfile
-make_region sort [list [list $sort_west $pe_top $column_urx $sort_top]] pm_sort
-puts [format "register file region holds %.0f um2 for %.0f um2 at the target density" \
-  [expr {[free_area $region_llx $pe_top $sort_west $core_ury] + [free_area $sort_west $sort_top $column_urx $core_ury]}] [region_area scl_regfile]]
+set pe_top [top_for_area $column_llx $core_lly $column_urx [region_area {scl_pe_array scl_leaf}]]
+# Register file and sort regions are rectangles that hold nothing else. The placer spreads a region's cells
+# over the region's bounding box, macros and other regions inside it included, and legalization then packs
+# them against the region's edges: with the sort as a block inside the register file's outline, 15 um bins
+# beside the block were 96% full, and with the gap between the west macros in the register file's region,
+# half the chllr macro's area was covered. The sort takes the column's east strip over the full height,
+# with room for 0.3 of its cells' area, since repair buffers on its select fan-out filled 77-81% of the
+# earlier block after the clock tree.
+set sort_area [expr {[region_area pm_sort] * $region_density / 0.3}]
+set sort_west $column_urx
+while {$sort_west > $column_llx && [free_area $sort_west $pe_top $column_urx $core_ury] < $sort_area} {
+  set sort_west [expr {$sort_west - $site_width}]
+}
+set regfile_west [expr {$column_llx + $pin_halo}]
+make_region processing [list [list $column_llx $core_lly $column_urx $pe_top]] {scl_pe_array scl_leaf}
+make_region regfile [list [list $regfile_west $pe_top $sort_west $core_ury]] scl_regfile
+make_region sort [list [list $sort_west $pe_top $column_urx $core_ury]] pm_sort
+puts [format "register file region holds %.0f um2 for %.0f um2 of cells" \
+  [free_area $regfile_west $pe_top $sort_west $core_ury] [insts_area [concat {*}[lmap path [unit_paths scl_regfile] {insts_under $path}]]]]
 
 write_stage $build_dir/2_floorplan.odb

@@ -24,8 +24,8 @@ foreach tie [list $tie_lo $tie_hi] {
   repair_tie_fanout -separation 0 $library/$cell/$port
 }
 
-# Global placement
-set density [expr {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne "" ? $::env(PLACE_DENSITY) : 0.62}]
+# Global placement. The register file's region holds its cells at 55%, so the target is 0.6.
+set density [expr {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne "" ? $::env(PLACE_DENSITY) : 0.6}]
 # Global placement counts every placement blockage as fixed area inside every region (GPL-0019 shows a
 # negative utilization, then GPL-0305), so the keep-out's blockage is lifted while it runs. The keep-out
 # has no rows, and the blockage is back before legalization.

@@ -59,3 +59,46 @@ stage (``flow/eco.tcl``) now renames such nets with a suffix ``_net`` before any
 copy: ``equiv`` 6 of 6 (9,570 registers, 111 outputs, 1,212 macro inputs), ``crossings`` 2 of 2, and
 ``structure`` 3 of 6, then 7 of 7 once the lockup latches, the constant response bit and the ignored address
 bits were listed under ``[[allow]]`` with their reasons (d452cf0).
+
+The remaining registers
+-----------------------
+
+The 19 registers fall into three groups, found from the RTL, the synthesis log and a dump of the design
+just after the rename.
+
+- ``u_scl.u_ctrl.decoding``, ``core_idle_last`` and ``core_idle``. In ``scl_ctrl`` the registers
+  ``scl_busy`` and ``decoding`` both take ``busy_next`` and both reset to 0, so ``opt_merge`` kept one of
+  them. The dropped ``scl_busy`` has no partner in the netlist, and it feeds ``decoding`` (through the
+  default of ``busy_next``) and ``core_idle_now`` at the top, and through it the two idle registers.
+- ``u_scl.u_path_state.syndrome[0..23]`` (undecided). The last group's row pointers are fixed, so
+  ``read_rows`` of that group and ``reading_slot`` have one next state and were merged the same way.
+- ``u_eq_demap.above[0..1]``, ``below[0..1]`` and ``llr_values[0..11]``. ``above`` and ``below`` are
+  unpacked arrays of single bits (``logic above [2]``), which flatten with element 0 as the top bit, so the
+  flip-flop named ``above[1]_reg`` holds element 0. ``llr_values`` differ only because these two are in
+  their fan-in. These are the only single-bit unpacked array registers in the RTL.
+
+The synthesis script (8640252) now sets ``keep`` on both registers of each merged pair (one side alone is
+still merged) and leaves the ``above`` and ``below`` flip-flops unnamed, which the check then pairs by
+structure. On a trial scan database of that script::
+
+    signoff run <copy of signoff/pscch_dec.toml on the trial> --only rtl -j 4     492 s
+
+    PASS  rtl          7 of 7 items passed
+        registers: 9613 of 9624 registers' next states proved equal to the RTL
+        random: 0 differences from the RTL in 64 random runs of 20000 cycles
+        note: not a full proof: 11 of 30069 compare points rest on 20000 random cycles
+              (u_scl.u_path_state.syndrome[...])
+
+===========================  ==========  ==========
+figure                       before      after
+===========================  ==========  ==========
+synthesized cells            57,338      57,398
+flip-flops                   9,570       9,573
+cell area                    16,440.4    16,443.1 um2
+registers differing          19          0
+registers undecided          24          11 (random runs only)
+===========================  ==========  ==========
+
+Eleven syndrome bits (``syndrome[0, 1, 3, 4, 6, 7, 9, 12, 14, 21, 22]``) are not proved. They rest on the
+check's random runs, and the cause was not found. A future single-bit unpacked array register would take the
+wrong name the same way unless it is declared packed or added to the script's hide list.

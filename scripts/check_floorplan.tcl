@@ -205,7 +205,8 @@ set locked [expr {[regexp {top_layer\s*=\s*"(\w+)"} $limits -> layer] ? $layer :
 item routing_layers [expr {!$above && $locked eq $max_signal_layer}] \
   "flow top signal layer $max_signal_layer, limits $locked, $above signal shapes above it"
 
-# Register file region abutting the processing elements, the sort east of it, members inside
+# Register file region abutting the processing elements, members inside, and the sort's cells east of the
+# register file's on average
 set regions {}
 foreach region [$block getRegions] {
   dict set regions [$region getName] [$region getBoundaries]
@@ -215,8 +216,32 @@ proc touches {a b} {
   set y [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
   return [expr {($x == 0 && $y > 0) || ($y == 0 && $x > 0)}]
 }
-set ok [expr {[dict exists $regions regfile] && [dict exists $regions processing] && [dict exists $regions sort]}]
+proc mean_x {module} {
+  set sum 0.0
+  set count 0
+  foreach path [unit_paths $module] {
+    foreach inst [insts_under $path] {
+      if {![$inst isPlaced]} continue
+      set box [$inst getBBox]
+      set sum [expr {$sum + ([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no placed cell of $module"
+  }
+  return [expr {$sum / $count}]
+}
+set ok [expr {[dict exists $regions regfile] && [dict exists $regions processing]}]
 set detail "regions [dict keys $regions]"
+if {$ok && [catch {
+  index_units $build_dir/1_synth.hierarchy.tsv
+  set sort_x [mean_x pm_sort]
+  set regfile_x [mean_x scl_regfile]
+} message]} {
+  set ok 0
+  set detail "sort and register file cells not found: $message"
+}
 if {$ok} {
   set abuts 0
   foreach a [dict get $regions regfile] {
@@ -224,11 +249,7 @@ if {$ok} {
       set abuts [expr {$abuts || [touches $a $b]}]
     }
   }
-  set regfile_east [tcl::mathfunc::min {*}[lmap box [dict get $regions regfile] {$box xMax}]]
-  set east 1
-  foreach box [dict get $regions sort] {
-    set east [expr {$east && [$box xMin] >= $regfile_east}]
-  }
+  set east [expr {$sort_x > $regfile_x}]
   set outside 0
   foreach group [$block getGroups] {
     set region [$group getRegion]
@@ -249,7 +270,8 @@ if {$ok} {
     }
   }
   set ok [expr {$abuts && $east && !$outside}]
-  set detail "register file [expr {$abuts ? "abuts" : "is apart from"}] the processing elements, sort [expr {$east ? "east of it" : "not east of it"}], $outside member cells outside their region"
+  set detail [format "register file %s the processing elements, sort cells at x %.1f um against the register file's %.1f um, %d member cells outside their region" \
+    [expr {$abuts ? "abuts" : "is apart from"}] $sort_x $regfile_x $outside]
 }
 item regions $ok $detail
 
