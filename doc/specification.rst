@@ -355,10 +355,13 @@ west third, next to the RE pins on the west edge.
 The decoder column follows. The channel LLR macro and bank 0 stand on its west side, mirrored, one at the top
 and one at the bottom, and bank 1 stands east of the column just above the keep-out, upright, so that every
 bank's pins face the processing elements. Each bank has an 8 um cell-free strip in front of its pin edge. The
-processing elements and leaf take the foot of the column, the register file the rest of it, including the gap
-between the west macros, and the path-metric sort sits on the register file's east side, towards the result
-pins. These three are placement regions at a density of 0.45 during global placement, and they are released
-before the scan stitch, so that later buffers can stand among their cells. Control, path state, the
+processing elements and leaf take the foot of the column, sized for their cells at a density of 0.45. Above
+them the path-metric sort takes a strip on the column's east side, towards the result pins, sized for its
+cells at 0.3, and the register file the rectangle between the sort and the west macros' pin strips, where its
+cells fill 52%. These three are placement regions during global placement, which runs at a target density
+of 0.6, and they are released before the scan stitch, so that later buffers can stand among their cells.
+Each region is a rectangle that holds only its own unit, because the global placer spreads a region's cells
+over the region's bounding box and legalization then packs them against the region's edges. Control, path state, the
 re-encoder, the configuration registers and the result register fill the east part. AXI4-Lite, the interrupt,
 the clocks and the resets are on the north edge, the result port on the east edge above bank 1, and the scan
 ports on the south edge. The 25 x 25 um keep-out at the south-east corner carries a placement blockage and
