@@ -91,10 +91,26 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
   write_stage $out_odb
   exit
 }
+# Clock leaf drivers whose sinks see over 60 ps of slew at SS take the next stronger cell. Placement
+# estimates showed none, and the first routed tree left 10 register clock pins at 92.7 ps at TT.
+proc slow_clock_drivers {} {
+  set drivers {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 60.0} continue
+    set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver ne ""} {
+      dict set drivers [$driver getInst] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+set slow_clocks [slow_clock_drivers]
+puts "clock leaf drivers over 60 ps: [llength $slow_clocks]"
+
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![llength $slow_clocks]} {
   puts "no violation: the routed database passes unchanged"
   write_stage $out_odb
   exit
@@ -103,16 +119,47 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
 lassign [snapshot] nets_before insts_before
 remove_fillers
 global_route -start_incremental
+set stronger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L \
+  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L]
+foreach inst $slow_clocks {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $stronger $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+    puts "clock leaf driver [$inst getName]: $master to [dict get $stronger $master]"
+  }
+
+  # A tree buffer that sits up to 45 um from its sinks, across an SRAM, moves to their middle
+  if {![string match BUF* $master] || [string match sram_clock_* [$inst getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {![llength $xs]} continue
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [[$inst getMaster] getWidth] / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $inst setLocation $x $y
+  puts [format "clock leaf driver %s moved to (%.1f, %.1f) um" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Cells changed under read parasitics stop the resizer (EST-0104), so the parasitics are read again
+estimate_parasitics -placement
+read_spef $spef
 repair_design
 repair_timing -setup -repair_tns 100
 repair_hold $hold_margin
 
-# Only new and resized cells move: every other placed cell is locked through legalization
+# Only new, resized and moved cells move: every other placed cell is locked through legalization
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $insts_before $name]} continue
-  if {[lindex [dict get $insts_before $name] 0] ne [[$inst getMaster] getName]} continue
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict get $insts_before $name] ne $now} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
