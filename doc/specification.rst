@@ -131,7 +131,7 @@ For each symbol, PRB and antenna, S is the sum of v over the REs used, and the e
   hI = sat12(rnd(21845 SI, k)),  hQ = sat12(rnd(21845 SQ, k)),
 
 with k = 17 + e over the three DMRS REs in pass 1, and k = 19 + e over all twelve REs in passes 2 and 3. 21845 is
-2^16 / 3 rounded down, so this divides by 1024, by |p|^2 = 2, and by 3 or 12, and scales the estimate to the
+2^16 / 3 rounded down, so this divides by 1024, by ``|p|^2`` = 2, and by 3 or 12, and scales the estimate to the
 candidate's exponent (a channel whose samples reach 2^e gives estimates near 2^10). Every RE of the PRB and symbol
 takes the same estimate.
 

@@ -7,28 +7,31 @@ slack of SS and FF. Up to placement the clocks are ideal. From the clock tree on
 placement parasitics after the tree, global-route parasitics after global routing, and extracted parasitics
 in the sign-off run. The SRAMs have typical views only, so every slack is an estimate.
 
-==========================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
-run                         stage reached   LIST_SIZE  cells     WNS clk    WNS cfg_clk  TNS       hold      overflow  DRC     utilization
-==========================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
-2026-12-22-first-synthesis  synthesis       8          108,010   --         --           --        --        --        --      --
-2026-12-22-first-synthesis  synthesis       6          89,984    --         --           --        --        --        --      --
-2026-12-22-first-synthesis  synthesis       4          72,863    --         --           --        --        --        --      --
-2026-12-22-floorplan-grid   power grid      empty      8 macros  --         --           --        --        --        --      26.5%
-2026-12-22-first-placement  placement       4          57,741    -167.4 ps  +127.8 ps    -9.4 ns   not run   --        --      49.3%
-2026-12-22-mapping-target   placement       4          57,336    -62.9 ps   +274.9 ps    -2.0 ns   not run   --        --      49%
-2026-12-23-second-repair    placement       4          57,560    -103.7 ps  +274.9 ps    -7.0 ns   not run   --        --      49%
-2026-12-23-second-repair    placement       4          57,576    -5.9 ps    +274.9 ps    -0.04 ns  not run   --        --      49.5%
-2026-12-23-clock-tree       clock tree      4          --        -326.5 ps  +76.1 ps     -25.6 ns  +2.1 ps   --        --      --
-2026-12-23-clock-tree       clock tree      4          --        -4.5 ps    +111.4 ps    -0.01 ns  +4.2 ps   --        --      --
-2026-12-23-congestion       global route    4          --        --         --           --        --        7,678     --      --
-2026-12-23-congestion       placement       4          57,448    -2.8 ps    +504.7 ps    -0.01 ns  not run   1,633     --      49.1%
-2026-12-23-congestion       placement       4          57,281    -14.9 ps   +388.5 ps    -0.14 ns  not run   --        --      49.1%
-2026-12-23-clock-tree       clock tree      4          --        -5.2 ps    +183.8 ps    -0.05 ns  +4.3 ps   --        --      --
-2026-12-23-congestion       global route    4          61,399    -224.7 ps  +125.6 ps    -5.05 ns  -4.5 ps   0         --      --
-2026-12-23-detailed-route   detailed route  4          61,399    --         --           --        --        0         47,258  --
-2026-12-23-congestion       global route    4          --        -70.6 ps   --           -0.47 ns  -7.0 ps   0         --      --
-2026-12-23-signoff-run      detailed route  4          61,449    -138.8 ps  +148.5 ps    -9.72 ns  -19.7 ps  0         24,335  51.0%
-==========================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
+==============================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
+run                             stage reached   LIST_SIZE  cells     WNS clk    WNS cfg_clk  TNS       hold      overflow  DRC     utilization
+==============================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
+2026-12-22-first-synthesis      synthesis       8          108,010   --         --           --        --        --        --      --
+2026-12-22-first-synthesis      synthesis       6          89,984    --         --           --        --        --        --      --
+2026-12-22-first-synthesis      synthesis       4          72,863    --         --           --        --        --        --      --
+2026-12-22-floorplan-grid       power grid      empty      8 macros  --         --           --        --        --        --      26.5%
+2026-12-22-first-placement      placement       4          57,741    -167.4 ps  +127.8 ps    -9.4 ns   not run   --        --      49.3%
+2026-12-22-mapping-target       placement       4          57,336    -62.9 ps   +274.9 ps    -2.0 ns   not run   --        --      49%
+2026-12-23-second-repair        placement       4          57,560    -103.7 ps  +274.9 ps    -7.0 ns   not run   --        --      49%
+2026-12-23-second-repair        placement       4          57,576    -5.9 ps    +274.9 ps    -0.04 ns  not run   --        --      49.5%
+2026-12-23-clock-tree           clock tree      4          --        -326.5 ps  +76.1 ps     -25.6 ns  +2.1 ps   --        --      --
+2026-12-23-clock-tree           clock tree      4          --        -4.5 ps    +111.4 ps    -0.01 ns  +4.2 ps   --        --      --
+2026-12-23-congestion           global route    4          --        --         --           --        --        7,678     --      --
+2026-12-23-congestion           placement       4          57,448    -2.8 ps    +504.7 ps    -0.01 ns  not run   1,633     --      49.1%
+2026-12-23-congestion           placement       4          57,281    -14.9 ps   +388.5 ps    -0.14 ns  not run   --        --      49.1%
+2026-12-23-clock-tree           clock tree      4          --        -5.2 ps    +183.8 ps    -0.05 ns  +4.3 ps   --        --      --
+2026-12-23-congestion           global route    4          61,399    -224.7 ps  +125.6 ps    -5.05 ns  -4.5 ps   0         --      --
+2026-12-23-detailed-route       detailed route  4          61,399    --         --           --        --        0         47,258  --
+2026-12-23-congestion           global route    4          --        -70.6 ps   --           -0.47 ns  -7.0 ps   0         --      --
+2026-12-23-signoff-run          detailed route  4          61,449    -138.8 ps  +148.5 ps    -9.72 ns  -19.7 ps  0         24,335  51.0%
+2026-12-23-placement-density    placement       4          57,065    +0.6 ps    +452.1 ps    0 ns      not run   --        --      49%
+2026-12-23-placement-density    clock tree      4          --        -1.5 ps    +210.8 ps    -0.00 ns  +4.2 ps   --        --      --
+2026-12-23-placement-density    global route    4          --        +0.4 ps    +218.5 ps    0 ns      +5.0 ps   0         --      --
+==============================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
 
 The sign-off run's DRC figure counts the deck's markers beyond a stock block's; the router left 24,684.
 The cell counts of the synthesis runs are per module before flattening, and the placement's
