@@ -209,7 +209,20 @@ check_placement
 connect_supplies
 check_supplies
 
-detailed_route -output_drc $build_dir/8_eco_drc.rpt -save_guide_updates -verbose 1
+# ECO_ROUTE_LAST_ROUND stops the router after that round (counted from 0), as in the route stage
+set route_rounds {}
+if {[info exists ::env(ECO_ROUTE_LAST_ROUND)] && $::env(ECO_ROUTE_LAST_ROUND) ne ""} {
+  set route_rounds [list -droute_end_iter $::env(ECO_ROUTE_LAST_ROUND)]
+}
+file delete $build_dir/8_eco_drc.rpt
+detailed_route -output_drc $build_dir/8_eco_drc.rpt -save_guide_updates -verbose 1 {*}$route_rounds
+if {[file exists $build_dir/8_eco_drc.rpt]} {
+  set report [open $build_dir/8_eco_drc.rpt]
+  puts "router markers after the ECO: [regexp -all -line {^\s*violation type:} [read $report]]"
+  close $report
+} else {
+  puts "router markers after the ECO: no marker report written"
+}
 set antennas [check_antennas -report_file $build_dir/8_eco_antennas.rpt]
 if {$antennas} {
   error "$antennas antenna violations"
