@@ -31,6 +31,7 @@ run                             stage reached   LIST_SIZE  cells     WNS clk    
 2026-12-23-placement-density    placement       4          57,065    +0.6 ps    +452.1 ps    0 ns      not run   --        --      49%
 2026-12-23-placement-density    clock tree      4          --        -1.5 ps    +210.8 ps    -0.00 ns  +4.2 ps   --        --      --
 2026-12-23-placement-density    global route    4          --        +0.4 ps    +218.5 ps    0 ns      +5.0 ps   0         --      --
+2026-12-23-second-route         detailed route  4          --        -110.3 ps  +256.6 ps    -5.32 ns  -10.2 ps  0         3,984   --
 ==============================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
 
 The sign-off run's DRC figure counts the deck's markers beyond a stock block's; the router left 24,684.

@@ -47,7 +47,8 @@ every flip-flop after its register (rtl 7 of 7 on a trial scan database, runs/20
 and the register file and sort have rectangular regions (runs/2026-12-23-placement-density.rst), on which the
 detailed route converges: 3,984 router markers after three rounds against 24,684
 (runs/2026-12-23-second-route.rst). Extracted before its ECO, that route reads -110.3 ps setup and -10.2 ps
-hold; the ECO stage's reroute of it was stopped unfinished, so no sign-off run has been made on it yet. The whole flow runs from the Makefile: `make signoff` builds synthesis, floorplan,
+hold; the ECO stage's reroute of it was stopped unfinished, so no sign-off run has been made on it yet.
+The whole flow runs from the Makefile: `make signoff` builds synthesis, floorplan,
 power grid, scan, placement, stitching, clock trees, global and detailed routing, the ECO stage, the final
 database and GDS and the hand-off views, then runs the sign-off command and `make project-checks`. The first whole
 sign-off run judged the route as it stood after three rounds of detailed routing (the ECO stage passed it on
