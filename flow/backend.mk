@@ -6,8 +6,6 @@ NUM_THREADS ?= 4
 PIN ?=
 # ECO_REPAIR=0 makes the ECO stage pass the routed database on unrepaired
 ECO_REPAIR ?= 1
-# Last round of the ECO stage's detailed route; empty runs it until no marker is left
-ECO_ROUTE_LAST_ROUND ?=
 VIEWS := $(FLOW_BUILD)/views
 FLOW_COMMON := flow/setup.tcl flow/util.tcl constraints/func.sdc
 
@@ -30,7 +28,7 @@ $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/8_grt.odb flow/route.tcl $(FLOW_COMMON)
 
 # Timing ECO on the routed database (passes it unchanged when nothing is violated)
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_route.odb flow/eco.tcl $(FLOW_COMMON)
-	$(call openroad_stage,flow/eco.tcl,8_eco,ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE_LAST_ROUND=$(ECO_ROUTE_LAST_ROUND))
+	$(call openroad_stage,flow/eco.tcl,8_eco,ECO_REPAIR=$(ECO_REPAIR))
 
 $(FLOW_BUILD)/9_final.odb $(FLOW_BUILD)/9_final.def $(FLOW_BUILD)/9_final.gds &: $(FLOW_BUILD)/8_eco.odb flow/final.tcl $(FLOW_COMMON)
 	$(call openroad_stage,flow/final.tcl,9_final)

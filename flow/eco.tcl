@@ -1,6 +1,11 @@
-# Timing ECO on the routed database: parasitics extracted from the wires, setup, hold and electrical repair,
-# new and resized cells legalized with every other cell locked, and only the nets whose pins changed or moved
-# routed again, in the router's incremental mode. With no violation left, the routed database passes unchanged.
+# Timing ECO on the routed database: parasitics extracted from the wires, then only threshold-voltage swaps,
+# which keep every cell's outline and pins, so that no wire changes. OpenROAD's detailed router routes every
+# net again from the guides on each call (an incremental try on 40c70c3 assigned tracks to all nets again and
+# read 854,297 markers at 30% of its first round, runs/2026-12-23-second-route.rst), and a second route costs
+# as much as the first. Setup takes faster twins (LVT to SLVT) in the resizer restricted to that move, and slow
+# clock leaf drivers take their SLVT twin. Hold misses and electrical limits, which need new buffers or sizes,
+# stay reported; global-route repair keeps a hold margin for them. With no violation, the routed database
+# passes unchanged.
 
 source flow/util.tcl
 
@@ -91,8 +96,28 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
   write_stage $out_odb
   exit
 }
-# Clock leaf drivers whose sinks see over 60 ps of slew at SS take the next stronger cell. Placement
-# estimates showed none, and the first routed tree left 10 register clock pins at 92.7 ps at TT.
+
+# Twins of a cell in the other threshold voltages; every pin shape and the outline are the same in the kit's
+# LEF views of the three flavours, which differ only in the implant layers
+proc vt_twin {master vt} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $stem$vt]
+}
+proc vt_of {master} {
+  return [expr {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt] ? $vt : ""}]
+}
+
+proc snapshot_insts {} {
+  set insts [dict create]
+  foreach inst [$::block getInsts] {
+    dict set insts [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $insts
+}
+
+# Clock pins whose slew at SS is over 60 ps, and their drivers
 proc slow_clock_drivers {} {
   set drivers {}
   foreach pin [sta::all_registers -clock_pins] {
@@ -104,128 +129,86 @@ proc slow_clock_drivers {} {
   }
   return [dict keys $drivers]
 }
-set slow_clocks [slow_clock_drivers]
-puts "clock leaf drivers over 60 ps: [llength $slow_clocks]"
 
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![llength $slow_clocks]} {
+proc violations {} {
+  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] [llength [slow_clock_drivers]]]
+}
+lassign [violations] setup_slack hold_slack electrical slow_clocks
+puts "clock leaf drivers over 60 ps: $slow_clocks"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $slow_clocks == 0} {
   puts "no violation: the routed database passes unchanged"
   write_stage $out_odb
   exit
 }
+set insts_before [snapshot_insts]
 
-lassign [snapshot] nets_before insts_before
-remove_fillers
-global_route -start_incremental
-set stronger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
-  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L \
-  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L]
-foreach inst $slow_clocks {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $stronger $master]} {
-    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
-    puts "clock leaf driver [$inst getName]: $master to [dict get $stronger $master]"
-  }
+# Slow clock leaf drivers take their SLVT twin
+foreach inst [slow_clock_drivers] {
+  set twin [vt_twin [$inst getMaster] SL]
+  if {$twin eq "NULL" || $twin eq [$inst getMaster]} continue
+  puts "clock leaf driver [$inst getName]: [[$inst getMaster] getName] to [$twin getName]"
+  $inst swapMaster $twin
+}
+puts "clock leaf drivers over 60 ps after the swaps: [llength [slow_clock_drivers]]"
 
-  # A tree buffer that sits up to 45 um from its sinks, across an SRAM, moves to their middle
-  if {![string match BUF* $master] || [string match sram_clock_* [$inst getName]]} continue
-  set xs {}
-  set ys {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  if {![llength $xs]} continue
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [[$inst getMaster] getWidth] / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  $inst setLocation $x $y
-  puts [format "clock leaf driver %s moved to (%.1f, %.1f) um" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+# Cells changed under read parasitics stop the resizer (EST-0104), so the parasitics are read again; the wires
+# are unchanged
+proc reread_parasitics {} {
+  estimate_parasitics -placement
+  read_spef $::spef
+  sta::find_timing_cmd 1
+}
+reread_parasitics
+
+# Setup: the resizer with its threshold-voltage move alone. It estimates the nets of the cells it swaps from
+# placement, so after each round every net takes its extracted parasitics again and timing is updated in full
+# before the slack is read.
+for {set round 1} {$round <= 3 && [sta::worst_slack_cmd max] < 0} {incr round} {
+  repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_size_down \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp
+  reread_parasitics
+  puts [format "setup round %d: worst setup %.1f ps, worst hold %.1f ps" $round \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
-# Cells changed under read parasitics stop the resizer (EST-0104), so the parasitics are read again
-estimate_parasitics -placement
-read_spef $spef
-repair_design
-repair_timing -setup -repair_tns 100
-repair_hold $hold_margin
-
-# Only new, resized and moved cells move: every other placed cell is locked through legalization
-set locked {}
+# Nothing but masters of equal outline may have changed
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $insts_before $name]} continue
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict get $insts_before $name] ne $now} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+  if {![dict exists $insts_before $name]} {
+    error "the ECO added $name, which would need routing"
+  }
+  lassign [dict get $insts_before $name] master x y orient
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    error "the ECO moved $name"
+  }
+  if {[$inst getMaster] eq $master} continue
+  if {[vt_twin $master [vt_of [$inst getMaster]]] ne [$inst getMaster]} {
+    error "the ECO changed $name from [$master getName] to [[$inst getMaster] getName], not a threshold twin"
+  }
+  incr swapped
 }
-legalize
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+if {[llength [$block getInsts]] != [dict size $insts_before]} {
+  error "the ECO removed cells"
 }
-
-# A net is routed again when its pins changed, or when a cell on it is new, resized or moved
-set moved {}
+puts "ECO: $swapped threshold-voltage swaps, no cell added, moved or resized, no wire changed"
+set slvt 0
+set cells 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $now} {
-    dict set moved $name 1
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  incr cells
+  if {[vt_of [$inst getMaster]] eq "SL"} {
+    incr slvt
   }
 }
-set destroyed 0
-set new_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {!$touched} continue
-  if {![dict exists $nets_before $name]} {
-    incr new_nets
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "ECO: [dict size $moved] new, resized or moved cells, $destroyed nets unrouted, $new_nets new nets"
-global_route -end_incremental -congestion_report_file $build_dir/8_eco_congestion.rpt
-
-filler_placement [fill_masters]
-check_placement
-connect_supplies
-check_supplies
-
-# ECO_ROUTE_LAST_ROUND stops the router after that round (counted from 0), as in the route stage
-set route_rounds {}
-if {[info exists ::env(ECO_ROUTE_LAST_ROUND)] && $::env(ECO_ROUTE_LAST_ROUND) ne ""} {
-  set route_rounds [list -droute_end_iter $::env(ECO_ROUTE_LAST_ROUND)]
-}
-file delete $build_dir/8_eco_drc.rpt
-detailed_route -output_drc $build_dir/8_eco_drc.rpt -save_guide_updates -verbose 1 {*}$route_rounds
-if {[file exists $build_dir/8_eco_drc.rpt]} {
-  set report [open $build_dir/8_eco_drc.rpt]
-  puts "router markers after the ECO: [regexp -all -line {^\s*violation type:} [read $report]]"
-  close $report
-} else {
-  puts "router markers after the ECO: no marker report written"
-}
-set antennas [check_antennas -report_file $build_dir/8_eco_antennas.rpt]
-if {$antennas} {
-  error "$antennas antenna violations"
-}
-extract "after the ECO"
+puts [format "SLVT cells: %d of %d core cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
+reread_parasitics
+puts "--- after the ECO (extracted parasitics of the unchanged wires)"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_slack_per_clock
+report_check_types -max_slew -max_capacitance -max_fanout
 write_stage $out_odb

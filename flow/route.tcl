@@ -3,7 +3,11 @@
 source flow/util.tcl
 
 set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "global"}]
-set hold_margin 5.0
+# Repair margins at global route, in ps. The route of 40c70c3 read +0.4 ps setup and +5.0 ps hold at global
+# route and -110.3 ps and -10.2 ps once extracted (runs/2026-12-23-second-route.rst), so global-route repair
+# aims above zero; the ECO stage's threshold-voltage swaps take the rest without moving a wire.
+set setup_margin 25.0
+set hold_margin 15.0
 proc setup_session {odb} {
   load_stage $odb
   set ::block [ord::get_db_block]
@@ -53,7 +57,7 @@ if {$stage eq "global"} {
   foreach round {1 2} {
     global_route -start_incremental
     repair_design
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_hold $hold_margin
     legalize
     global_route -end_incremental -congestion_report_file $build_dir/8_congestion_incremental.rpt
@@ -75,11 +79,12 @@ if {$stage eq "global"} {
     error "$build_dir/8_grt.odb holds no global routes"
   }
 
-  # Each of the router's first rounds takes 40 to 60 minutes on 12 threads (47,000 markers after the first,
-  # 41,000 at 40% of the second), so this stage stops after round ROUTE_LAST_ROUND (rounds count from 0, so the
-  # default of 2 runs three) and saves the database with its markers counted. The ECO stage's router starts
-  # from these wires and takes the markers down.
-  set last_round [expr {[info exists ::env(ROUTE_LAST_ROUND)] ? $::env(ROUTE_LAST_ROUND) : 2}]
+  # The router's first three rounds took 23, 36 and 23 minutes on 14 threads and left 23,036, 5,259 and 3,984
+  # markers (runs/2026-12-23-second-route.rst); later rounds work only where markers are left. The stage stops
+  # after round ROUTE_LAST_ROUND (rounds count from 0, so the default of 6 runs seven) and saves the database
+  # with its markers counted. Every detailed_route call routes all nets again from the guides, so the ECO
+  # stage changes no wire.
+  set last_round [expr {[info exists ::env(ROUTE_LAST_ROUND)] ? $::env(ROUTE_LAST_ROUND) : 6}]
   detailed_route -output_drc $build_dir/8_route_drc.rpt -save_guide_updates -verbose 1 -droute_end_iter $last_round
   puts "router markers after rounds 0 to $last_round of detailed routing: [count_markers $build_dir/8_route_drc.rpt]"
 
