@@ -2,10 +2,10 @@
 # which keep every cell's outline and pins, so that no wire changes. OpenROAD's detailed router routes every
 # net again from the guides on each call (an incremental try on 40c70c3 assigned tracks to all nets again and
 # read 854,297 markers at 30% of its first round, runs/2026-12-23-second-route.rst), and a second route costs
-# as much as the first. Setup takes faster twins (LVT to SLVT) in the resizer restricted to that move, and slow
-# clock leaf drivers take their SLVT twin. Hold misses and electrical limits, which need new buffers or sizes,
-# stay reported; global-route repair keeps a hold margin for them. With no violation, the routed database
-# passes unchanged.
+# as much as the first. Setup takes faster twins (LVT to SLVT) in the resizer restricted to that move, hold
+# takes slower twins on short paths where setup has room, and slow clock leaf drivers take their SLVT twin.
+# What needs new buffers or sizes (the rest of hold, electrical limits) stays reported; global-route repair
+# keeps a hold margin for it. With no violation, the routed database passes unchanged.
 
 source flow/util.tcl
 
@@ -171,6 +171,98 @@ for {set round 1} {$round <= 3 && [sta::worst_slack_cmd max] < 0} {incr round} {
   puts [format "setup round %d: worst setup %.1f ps, worst hold %.1f ps" $round \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
+
+# Hold: each endpoint under the target gives one cell of its worst short path, the nearest to the endpoint
+# whose outputs keep the setup guard, its next slower twin (SLVT to LVT to RVT). The swaps of a pass go in
+# together and are judged after a full update on the extracted parasitics: a swap whose endpoint gained no
+# hold slack, or whose outputs fell under zero setup slack, is undone. A weaker driver on a long wire can slow
+# the data slew enough to raise the flop's hold time by more than it delays the data. The endpoint's own cell,
+# clock gates and macros keep theirs.
+set hold_target 2.0
+set setup_guard 30.0
+set slower {SL L L R}
+proc pin_slack {pin kind} {
+  set slack [get_property $pin slack_$kind]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
+# Worst setup slack at the driver pins of an STA instance
+proc inst_setup_slack {sta_inst} {
+  set worst 1e9
+  set iter [$sta_inst pin_iterator]
+  while {[$iter has_next]} {
+    set pin [$iter next]
+    if {[$pin is_driver]} {
+      set worst [expr {min($worst, [pin_slack $pin max])}]
+    }
+  }
+  $iter finish
+  return $worst
+}
+set hold_swaps 0
+set hold_undone 0
+for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd min] * 1e12 < $hold_target} {incr pass} {
+  # Every path is read before any swap, since a swap invalidates them
+  set swaps {}
+  set taken [dict create]
+  set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 5000 -endpoint_path_count 1]
+  set paths {}
+  foreach end $ends {
+    set end_pin [$end pin]
+    set cells {}
+    foreach pin [lreverse [[$end path] pins]] {
+      # The clock network ahead of the launching register is left alone
+      if {[sta::is_clock $pin]} break
+      if {![$pin is_top_level_port]} {
+        lappend cells [$pin instance]
+      }
+    }
+    lappend paths [list $end_pin $cells]
+  }
+  # Slack queries may update the timing graph, so they come only once the paths are read
+  foreach path $paths {
+    lassign $path end_pin cells
+    set end_inst [$end_pin instance]
+    set seen {}
+    foreach sta_inst $cells {
+      if {$sta_inst eq $end_inst || $sta_inst in $seen} continue
+      lappend seen $sta_inst
+      set inst [sta::sta_to_db_inst $sta_inst]
+      if {[dict exists $taken $inst]} break
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      set vt [vt_of $master]
+      if {$vt eq "" || $vt eq "R"} continue
+      set twin [vt_twin $master [dict get $slower $vt]]
+      if {$twin eq "NULL" || [inst_setup_slack $sta_inst] < $setup_guard} continue
+      lappend swaps [list $inst $sta_inst $master $twin $end_pin [pin_slack $end_pin min]]
+      dict set taken $inst 1
+      break
+    }
+  }
+  foreach swap $swaps {
+    lassign $swap inst sta_inst master twin
+    $inst swapMaster $twin
+  }
+  reread_parasitics
+  set undone 0
+  foreach swap $swaps {
+    lassign $swap inst sta_inst master twin end_pin before
+    if {[pin_slack $end_pin min] <= $before + 0.05 || [inst_setup_slack $sta_inst] < 0} {
+      $inst swapMaster $master
+      incr undone
+    }
+  }
+  if {$undone} {
+    reread_parasitics
+  }
+  incr hold_swaps [expr {[llength $swaps] - $undone}]
+  incr hold_undone $undone
+  puts [format "hold pass %d: %d endpoints under %.1f ps, %d swaps, %d undone; worst hold %.1f ps, worst setup %.1f ps" \
+    $pass [llength $ends] $hold_target [llength $swaps] $undone [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {[llength $swaps] == $undone} break
+}
+puts "hold: $hold_swaps swaps to slower twins kept, $hold_undone undone"
 
 # Nothing but masters of equal outline may have changed
 set swapped 0
