@@ -2,7 +2,7 @@
 # which keep every cell's outline and pins, so that no wire changes. OpenROAD's detailed router routes every
 # net again from the guides on each call (an incremental try on 40c70c3 assigned tracks to all nets again and
 # read 854,297 markers at 30% of its first round, runs/2026-12-23-second-route.rst), and a second route costs
-# as much as the first. Setup takes faster twins (LVT to SLVT) in the resizer restricted to that move, hold
+# as much as the first. Setup takes faster twins (LVT and RVT to SLVT) on the failing paths, hold
 # takes slower twins on short paths where setup has room, and slow clock leaf drivers take their SLVT twin.
 # What needs new buffers or sizes (the rest of hold, electrical limits) stays reported; global-route repair
 # keeps a hold margin for it. With no violation, the routed database passes unchanged.
@@ -161,16 +161,103 @@ proc reread_parasitics {} {
 }
 reread_parasitics
 
-# Setup: the resizer with its threshold-voltage move alone. It estimates the nets of the cells it swaps from
-# placement, so after each round every net takes its extracted parasitics again and timing is updated in full
-# before the slack is read.
-for {set round 1} {$round <= 3 && [sta::worst_slack_cmd max] < 0} {incr round} {
-  repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_size_down \
-    -skip_buffering -skip_buffer_removal -skip_last_gasp
-  reread_parasitics
-  puts [format "setup round %d: worst setup %.1f ps, worst hold %.1f ps" $round \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+# Setup: every cell of the worst path into each failing endpoint takes its SLVT twin, launching register
+# included, where hold at its outputs keeps the guard. The resizer's own threshold-voltage move crashed here
+# (signal 11 in the global router's callback on its first swap, since the routed database carries guides), so
+# the swaps are made directly. A pass's swaps go in together, timing is updated in full on the extracted
+# parasitics, and a swap that takes hold at its outputs under zero is undone.
+set hold_guard 5.0
+proc pin_slack {pin kind} {
+  set slack [get_property $pin slack_$kind]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
 }
+# Worst slack of a kind (max or min) at the driver pins of an STA instance
+proc inst_slack {sta_inst kind} {
+  set worst 1e9
+  set iter [$sta_inst pin_iterator]
+  while {[$iter has_next]} {
+    set pin [$iter next]
+    if {[$pin is_driver]} {
+      set worst [expr {min($worst, [pin_slack $pin $kind])}]
+    }
+  }
+  $iter finish
+  return $worst
+}
+# Cells of the worst path into each endpoint of a kind under a slack, from the endpoint back to the launching
+# register; the clock network ahead of it is left alone. Every path is read before any slack query, since a
+# query may update the timing graph and free them.
+# A path lists its pins from the endpoint back to the clock source.
+set registers [dict create]
+foreach reg [all_registers -cells] {
+  dict set registers $reg 1
+}
+proc failing_paths {kind slack} {
+  set paths {}
+  foreach end [find_timing_paths -path_delay $kind -slack_max $slack -group_path_count 5000 -endpoint_path_count 1] {
+    set end_pin [$end pin]
+    set end_inst [expr {[$end_pin is_top_level_port] ? "" : [$end_pin instance]}]
+    set cells {}
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set sta_inst [$pin instance]
+      if {$sta_inst eq $end_inst || $sta_inst in $cells} continue
+      lappend cells $sta_inst
+      if {[dict exists $::registers $sta_inst]} break
+    }
+    lappend paths [list $end_pin $cells]
+  }
+  return $paths
+}
+proc swappable {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![string match ICG* [$master getName]] && [vt_of $master] ne ""}]
+}
+set setup_swaps 0
+set setup_undone 0
+for {set pass 1} {$pass <= 10 && [sta::worst_slack_cmd max] < 0} {incr pass} {
+  set paths [failing_paths max 0]
+  set swaps {}
+  set taken [dict create]
+  foreach path $paths {
+    lassign $path end_pin cells
+    set end_inst [$end_pin instance]
+    foreach sta_inst $cells {
+      if {$sta_inst eq $end_inst} continue
+      set inst [sta::sta_to_db_inst $sta_inst]
+      if {[dict exists $taken $inst] || ![swappable $inst]} continue
+      set master [$inst getMaster]
+      if {[vt_of $master] eq "SL"} continue
+      set twin [vt_twin $master SL]
+      if {$twin eq "NULL" || [inst_slack $sta_inst min] < $hold_guard} continue
+      lappend swaps [list $inst $sta_inst $master $twin]
+      dict set taken $inst 1
+    }
+  }
+  foreach swap $swaps {
+    lassign $swap inst sta_inst master twin
+    $inst swapMaster $twin
+  }
+  reread_parasitics
+  set undone 0
+  foreach swap $swaps {
+    lassign $swap inst sta_inst master twin
+    if {[inst_slack $sta_inst min] < 0} {
+      $inst swapMaster $master
+      incr undone
+    }
+  }
+  if {$undone} {
+    reread_parasitics
+  }
+  incr setup_swaps [expr {[llength $swaps] - $undone}]
+  incr setup_undone $undone
+  puts [format "setup pass %d: %d endpoints under 0 ps, %d swaps, %d undone; worst setup %.1f ps, worst hold %.1f ps" \
+    $pass [llength $paths] [llength $swaps] $undone [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  if {[llength $swaps] == $undone} break
+}
+puts "setup: $setup_swaps swaps to SLVT kept, $setup_undone undone"
 
 # Hold: each endpoint under the target gives one cell of its worst short path, the nearest to the endpoint
 # whose outputs keep the setup guard, its next slower twin (SLVT to LVT to RVT). The swaps of a pass go in
@@ -181,44 +268,13 @@ for {set round 1} {$round <= 3 && [sta::worst_slack_cmd max] < 0} {incr round} {
 set hold_target 2.0
 set setup_guard 30.0
 set slower {SL L L R}
-proc pin_slack {pin kind} {
-  set slack [get_property $pin slack_$kind]
-  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
-}
-# Worst setup slack at the driver pins of an STA instance
-proc inst_setup_slack {sta_inst} {
-  set worst 1e9
-  set iter [$sta_inst pin_iterator]
-  while {[$iter has_next]} {
-    set pin [$iter next]
-    if {[$pin is_driver]} {
-      set worst [expr {min($worst, [pin_slack $pin max])}]
-    }
-  }
-  $iter finish
-  return $worst
-}
 set hold_swaps 0
 set hold_undone 0
 for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd min] * 1e12 < $hold_target} {incr pass} {
   # Every path is read before any swap, since a swap invalidates them
   set swaps {}
   set taken [dict create]
-  set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 5000 -endpoint_path_count 1]
-  set paths {}
-  foreach end $ends {
-    set end_pin [$end pin]
-    set cells {}
-    foreach pin [lreverse [[$end path] pins]] {
-      # The clock network ahead of the launching register is left alone
-      if {[sta::is_clock $pin]} break
-      if {![$pin is_top_level_port]} {
-        lappend cells [$pin instance]
-      }
-    }
-    lappend paths [list $end_pin $cells]
-  }
-  # Slack queries may update the timing graph, so they come only once the paths are read
+  set paths [failing_paths min $hold_target]
   foreach path $paths {
     lassign $path end_pin cells
     set end_inst [$end_pin instance]
@@ -229,11 +285,11 @@ for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd min] * 1e12 < $hold_target
       set inst [sta::sta_to_db_inst $sta_inst]
       if {[dict exists $taken $inst]} break
       set master [$inst getMaster]
-      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      if {![swappable $inst]} continue
       set vt [vt_of $master]
-      if {$vt eq "" || $vt eq "R"} continue
+      if {$vt eq "R"} continue
       set twin [vt_twin $master [dict get $slower $vt]]
-      if {$twin eq "NULL" || [inst_setup_slack $sta_inst] < $setup_guard} continue
+      if {$twin eq "NULL" || [inst_slack $sta_inst max] < $setup_guard} continue
       lappend swaps [list $inst $sta_inst $master $twin $end_pin [pin_slack $end_pin min]]
       dict set taken $inst 1
       break
@@ -247,7 +303,7 @@ for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd min] * 1e12 < $hold_target
   set undone 0
   foreach swap $swaps {
     lassign $swap inst sta_inst master twin end_pin before
-    if {[pin_slack $end_pin min] <= $before + 0.05 || [inst_setup_slack $sta_inst] < 0} {
+    if {[pin_slack $end_pin min] <= $before + 0.05 || [inst_slack $sta_inst max] < 0} {
       $inst swapMaster $master
       incr undone
     }
@@ -258,7 +314,7 @@ for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd min] * 1e12 < $hold_target
   incr hold_swaps [expr {[llength $swaps] - $undone}]
   incr hold_undone $undone
   puts [format "hold pass %d: %d endpoints under %.1f ps, %d swaps, %d undone; worst hold %.1f ps, worst setup %.1f ps" \
-    $pass [llength $ends] $hold_target [llength $swaps] $undone [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    $pass [llength $paths] $hold_target [llength $swaps] $undone [expr {[sta::worst_slack_cmd min] * 1e12}] \
     [expr {[sta::worst_slack_cmd max] * 1e12}]]
   if {[llength $swaps] == $undone} break
 }
