@@ -320,6 +320,61 @@ for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd min] * 1e12 < $hold_target
 }
 puts "hold: $hold_swaps swaps to slower twins kept, $hold_undone undone"
 
+# Slew: the sign-off extraction read 12 pins over the kit's 320 ps limit at SS where this session's read one
+# (the route of 436fe36), so the drivers of every pin over 90% of the limit take their SLVT twin, where hold
+# at their outputs keeps the guard. The tighter limit holds only in this session, and the kit's is set back.
+set slew_share 0.9
+set_max_transition [expr {320.0 * $slew_share}] [current_design]
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set log [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $log "\n"] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+set slew_swaps 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set violators [slew_violators]
+  set swaps {}
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [$pin net] eq "NULL"} continue
+    set driver ""
+    set iter [[$pin net] pin_iterator]
+    while {[$iter has_next]} {
+      set other [$iter next]
+      if {[$other is_driver] && ![$other is_top_level_port]} {
+        set driver $other
+      }
+    }
+    $iter finish
+    if {$driver eq ""} continue
+    set sta_inst [$driver instance]
+    set inst [sta::sta_to_db_inst $sta_inst]
+    if {![swappable $inst] || [vt_of [$inst getMaster]] eq "SL" || $inst in [lmap swap $swaps {lindex $swap 0}]} continue
+    set twin [vt_twin [$inst getMaster] SL]
+    if {$twin eq "NULL" || [inst_slack $sta_inst min] < $hold_guard} continue
+    lappend swaps [list $inst [$inst getMaster] $twin]
+  }
+  foreach swap $swaps {
+    lassign $swap inst master twin
+    $inst swapMaster $twin
+  }
+  reread_parasitics
+  incr slew_swaps [llength $swaps]
+  puts [format "slew pass %d: %d pins over %.0f ps, %d drivers to SLVT; %d over after it; worst setup %.1f ps, worst hold %.1f ps" \
+    $pass [llength $violators] [expr {320.0 * $slew_share}] [llength $swaps] [llength [slew_violators]] \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  if {![llength $swaps]} break
+}
+set_max_transition 320.0 [current_design]
+puts "slew: $slew_swaps drivers to SLVT"
+
 # Nothing but masters of equal outline may have changed
 set swapped 0
 foreach inst [$block getInsts] {

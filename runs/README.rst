@@ -32,6 +32,11 @@ run                             stage reached   LIST_SIZE  cells     WNS clk    
 2026-12-23-placement-density    clock tree      4          --        -1.5 ps    +210.8 ps    -0.00 ns  +4.2 ps   --        --      --
 2026-12-23-placement-density    global route    4          --        +0.4 ps    +218.5 ps    0 ns      +5.0 ps   0         --      --
 2026-12-23-second-route         detailed route  4          --        -110.3 ps  +256.6 ps    -5.32 ns  -10.2 ps  0         3,984   --
+2026-12-24-swap-eco             placement       4          57,190    +0.2 ps    +453.7 ps    0 ns      not run   --        --      49%
+2026-12-24-swap-eco             clock tree      4          --        -1.4 ps    +180.0 ps    -0.00 ns  +4.6 ps   --        --      --
+2026-12-24-swap-eco             global route    4          63,968    +25.4 ps   +190.6 ps    0 ns      +14.9 ps  0         --      --
+2026-12-24-swap-eco             detailed route  4          63,968    -87.8 ps   +238.9 ps    -4.02 ns  -7.2 ps   0         587     --
+2026-12-24-swap-eco             ECO             4          63,968    +2.6 ps    +238.9 ps    0 ns      +2.1 ps   0         587     --
 ==============================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
 
 The sign-off run's DRC figure counts the deck's markers beyond a stock block's; the router left 24,684.

@@ -1,0 +1,105 @@
+Repair margins at global route, seven router rounds and a swap-only ECO
+=======================================================================
+
+The flow was rebuilt from an empty build folder at f775f45 and 40e5f8f (synthesis and placement as in
+40c70c3 and 8640252). Placement on eight threads, the clock trees, global routing on thirteen threads and
+detailed routing on fourteen::
+
+    make place NUM_THREADS=8                          9 min, WNS +0.2 ps, 57,190 cells
+    make global-route NUM_THREADS=13                  clock tree 13 min, global route 14 min
+    make route NUM_THREADS=14                         83 min, peak 31.3 GB
+
+Why the route is judged in one pass
+-----------------------------------
+
+OpenROAD's detailed router routes every net again from its guides on each call. On the kit's gcd example
+(routed by the stock flow, then 19 hold buffers inserted, the fillers taken out and put back, and
+``detailed_route`` run again) track assignment laid 1,513 vertical wires against 1,464 in the first route
+and the first round ended at 39 markers against 63: the whole design was routed again. The ECO of the
+40c70c3 route (runs/2026-12-23-second-route.rst) did the same at full size. A second route costs as much as
+the first, so the route stage now runs seven rounds and the ECO stage changes no wire.
+
+Global route with margins
+-------------------------
+
+The 40c70c3 route read +0.4 ps setup and +5.0 ps hold at global route and -110.3 ps and -10.2 ps once
+extracted. Global-route repair now aims at +25 ps setup and +15 ps hold:
+
+=====================  ==========  ========  =========  ==================
+step                   WNS clk     hold      overflow   cells
+=====================  ==========  ========  =========  ==================
+clock tree             -1.4 ps     +4.6 ps   --         1,613 clock and 2,267 hold buffers
+global route           -123.0 ps   -15.1 ps  0          584,530 um of wire
+after repair round 1   -11.2 ps    +13.5 ps  0          63,962
+after repair round 2   +25.4 ps    +14.9 ps  0          63,968
+=====================  ==========  ========  =========  ==================
+
+The first round resized 542 cells (461 of them threshold swaps) and added 25 buffers for setup, and found
+2,812 endpoints under the 15 ps hold margin but inserted 13 hold buffers (RSZ-0064, not all repaired within
+the margin).
+
+Detailed route
+--------------
+
+=============  ==================  ==================
+round          40c70c3, 3 rounds   this run, 7 rounds
+=============  ==================  ==================
+0              23 min, 23,036      15 min, 24,149
+1              36 min, 5,259       22 min, 6,233
+2              23 min, 3,984       17 min, 4,855
+3              --                  11 min, 1,304
+4              --                  6 min, 901
+5              --                  4 min, 699
+6              --                  4 min, 587
+=============  ==================  ==================
+
+Of the 587 markers, 258 are M2 to M4 end-of-line keep-outs, 159 shorts, 62 end-of-line spacing, 55 metal
+spacing and 51 cut spacing. Counted in 30 um bins, 584 lie at x = 210 to 240 um, y = 30 to 90 um, where
+the sort's strip narrows beside bank 1's pin edge; the route is clean elsewhere. No antenna violation.
+
+Extracted, the route reads -87.8 ps setup (109 endpoints, TNS -4.02 ns, worst into the sort's
+``stage_keys``) and -7.2 ps hold. The step from global route to extraction is again about 113 ps of setup
+and 22 ps of hold, so the margins carried through but did not cover it.
+
+ECO by threshold-voltage swaps
+------------------------------
+
+The kit's LEF views of the LVT, RVT and SLVT cells differ only in the implant layers (compared on all 212
+cells), so a swap between twins keeps every pin and wire. ``flow/eco.tcl`` now swaps slow SRAM clock leaf
+drivers to SLVT, takes every cell of the worst path into each failing setup endpoint to SLVT where hold at
+its outputs keeps 5 ps, and slows one cell a pass on short paths for hold, each pass judged after a full
+timing update on the extracted parasitics.
+
+* The resizer's own threshold move (``repair_timing -sequence vt_swap``) met setup on the clock-tree database
+  (-22.0 to +0.1 ps with 27 swaps, 40 ps of added uncertainty), but on the routed database it stopped with
+  signal 11 in the global router's callback on its first swap. The swaps are now made directly.
+* A first direct version walked each path from the wrong end (a path lists its pins from the endpoint back)
+  and stopped at once on the clock source: 0 swaps.
+* With the paths read from the endpoint back and up to ten passes (``make eco NUM_THREADS=14``, 436fe36):
+  setup -87.8 to +2.6 ps in nine passes (317 swaps to SLVT, none undone), hold -7.2 to -1.9 ps from the
+  five SRAM clock leaf drivers' swaps and to +2.1 ps by four hold swaps; 326 swaps in all, no cell added or
+  moved, SLVT 1,501 of 63,695 core cells (2.4%). One pin read over the slew limit (340.7 ps at SS).
+
+Sign-off run on that ECO
+------------------------
+
+``make signoff NUM_THREADS=13 SIGNOFF_ARGS=--record`` (the tree of 436fe36):
+
+    SIGNOFF FAIL pscch_dec (not signed off): 21 passed; failed: rtl, slack, clocks; open: routing, drc, lvs,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+* ``slack``, ``clocks`` and ``rtl`` failed only on their pending rows, under which nothing failed any more:
+  setup +2.6 ps and hold +2.5 ps over both modes and every corner, every clock item met, and the RTL items
+  passed with the register names kept. The rows are removed.
+* ``electrical``: 12 pins over the 320 ps slew limit at SS (worst 340.6 ps, u_front_end.u_re_ingress.cell_2303/A1)
+  and one at FF (323.0 ps, a configuration register's scan enable), in both modes.
+* ``routing``: 33,695 markers in 35 rule classes from the sign-off command's own check (the router's own
+  count was 587), spread over the die; 148 shorts, 842 M2 and 4,795 M3 corner-spacing markers among them.
+* ``drc``: 22,722 markers beyond a stock block's in 8 rules, on the 76 of 378 windows that the deck ran on.
+  20,476 are M2 enclosure of V1 (V1.M2.EN.2), spread over the die at up to 431 in a 10 um bin; the spacing
+  classes (M2.S.6 379, M3.S.6 1,826, M4.S.2 18, V4 5, V5 2) gather most in the sort's foot at x = 210 to
+  220 um, y = 50 to 90 um. Five database wires on M2 are missing from the GDS.
+* ``lvs``: 43 shorts, all in the sort's foot, and the same 5 missing wires; no open.
+
+The ECO's own extraction read one pin over the slew limit where the sign-off read twelve, so the next ECO
+swaps the drivers of every pin over 90% of the limit (22 drivers on this database).
