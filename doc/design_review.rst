@@ -34,7 +34,7 @@ R8     A selection network does not fix survivor order,     moderate  The sort o
        so two networks decode different payloads on a                 survivor k takes slot k.
        tie.
 R9     The sort does not fit three stages at SS.            moderate  Four sort stages, a loop of 7 of 8 cycles.    placement timing, survivor
-                                                                                                                   loop assertion
+                                                                                                                    loop assertion
 R10    Path metrics saturate near the decoding threshold,   moderate  Every metric is reduced by the smallest       model runs, bench ``workload``
        and saturated paths tie.                                       after each sort.
 R11    The channel LLR layout only works for N = 512, and   moderate  Word j holds LLRs 16j and N/2 + 16j on, and   bench ``n128``, ``n256``

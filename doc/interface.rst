@@ -124,7 +124,7 @@ Where requests meet
 case                                                        outcome
 ==========================================================  =============================================
 write and read of one register in the same cycle            the read returns the value before the write
-pool setting written while ``ENABLE`` is 1 or the core busy SLVERR, nothing changes
+pool setting written with ``ENABLE`` 1 or the core busy     SLVERR, nothing changes
 ENABLE cleared while a candidate is partly received         that candidate is received through
                                                             ``re_tlast`` and decoded, then the core is idle
 RE beat at the edge where the registered ``rst_n`` is low    not accepted (``re_tready`` is low)

@@ -136,7 +136,7 @@ candidate's exponent (a channel whose samples reach 2^e gives estimates near 2^1
 takes the same estimate.
 
 In pass 1, before the estimate, each hypothesis i gets S_i for every symbol, PRB and antenna, and the metric
-M_i = sum of (|S_i,I| + |S_i,Q|) over them. The chosen cover is the i with the largest M_i, the lowest i on a tie.
+M_i = sum of ``|S_i,I| + |S_i,Q|`` over them. The chosen cover is the i with the largest M_i, the lowest i on a tie.
 It holds for every pass of the candidate.
 
 In passes 2 and 3 the pilot of data RE j is the QPSK symbol of the re-encoded, rate-matched and scrambled bits
@@ -178,11 +178,11 @@ a(2m - 1) gives its left child f(a(i), a(i + m)) and, once the left child's part
 child g(a(i), a(i + m), v(i)), for i below m. The node's partial sums are v(i) XOR w(i) and w(i), with w those of
 the right child.
 
-* f(a, b) = min(|a|, |b|), negated when exactly one of a and b is negative.
+* f(a, b) = ``min(|a|, |b|)``, negated when exactly one of a and b is negative.
 * g(a, b, u) = sat31(b + a) for u = 0, and sat31(b - a) for u = 1.
 
 Leaf u(i) has LLR x. Its hard decision is 1 when x < 0 and 0 otherwise, so a zero LLR reads as 0. Deciding a bit
-against the hard decision costs |x|, and path metrics add with saturation at 1023.
+against the hard decision costs ``|x|``, and path metrics add with saturation at 1023.
 
 Mask bit i = 1 marks an information bit. The first 88 ones below N are the information bits, further ones count
 as frozen, and information bits missing from a mask with fewer ones read as 0.
@@ -230,19 +230,19 @@ The cycle counts below are for N = 512 and 12 PRBs by 3 symbols, measured in uni
 takes at most 3,200 cycles and a three-pass candidate at most 9,600, so the block sustains one candidate per
 9,600 cycles, 23 per 250 us slot.
 
-======================  ==============================================================  ========
-phase                   work                                                            cycles
-======================  ==============================================================  ========
-cover search (pass 1)   108 DMRS words read, three hypotheses summed, six cycles a PRB   243
-channel estimate        DMRS words (pass 1) or all words (later), 216 estimate writes    244
-equalize and demap      one data RE a cycle, MRC, scaling, descrambling, with rate       342
+======================  ==================================================================  ========
+phase                   work                                                                cycles
+======================  ==================================================================  ========
+cover search (pass 1)   108 DMRS words read, three hypotheses summed, six cycles a PRB       243
+channel estimate        DMRS words (pass 1) or all words (later), 216 estimate writes        244
+equalize and demap      one data RE a cycle, MRC, scaling, descrambling, with rate           342
                         recovery into the channel LLR SRAM by read-modify-write
-upper stages and        five stages of word operations on the banks, 88 information     2,080
+upper stages and        five stages of word operations on the banks, 88 information         2,080
 leaves                  bits at up to 8 cycles, frozen bits two a cycle where they pair
-CRC and selection       one path a cycle through a shared syndrome network               8
-re-encode (passes 2,3)  polar transform, pilots read through the interleaver             76
-pass total              pass 1 / later passes                                           2,920
-======================  ==============================================================  ========
+CRC and selection       one path a cycle through a shared syndrome network                   8
+re-encode (passes 2,3)  polar transform, pilots read through the interleaver                 76
+pass total              pass 1 / later passes                                               2,920
+======================  ==================================================================  ========
 
 The survivor loop takes at most 8 cycles per information bit, from the leaf LLR leaving the register file to
 the survivors being readable by the next leaf: register file read and leaf LLR (1), metric update of 2 x
@@ -323,19 +323,19 @@ Each SRAM is a single-port macro of the kit behind a wrapper, ``ram_256x128`` or
 a write replaces the whole word. We keep our own simulation models of both macros in ``sim/``, because the
 kit's model of fakeram_256x128 ORs a write into the old word and fakeram7_64x256 has no model.
 
-==========================  =====  ===================================================================
-macro                       count  contents
-==========================  =====  ===================================================================
-fakeram_256x128             2      RE buffers A and B, word w holds RE 2w in bits 63:0 and RE 2w + 1 in
-                                   bits 127:64, each in the ``re_tdata`` layout, 216 of 256 words used
-fakeram_256x128             1      channel estimates, RE 2w in bits 47:0 and RE 2w + 1 in bits 111:64,
-                                   each as antenna 0 I, Q then antenna 1 I, Q, 12 bits each
-fakeram7_64x256             1      channel LLRs, word j (j below N / 32) holds LLRs 16j to 16j + 15 in
-                                   bits 95:0 and N / 2 + 16j to N / 2 + 16j + 15 in bits 191:96,
-                                   LLR number t of a half in bits 6t + 5 to 6t
+==========================  =============  ===================================================================
+macro                       count          contents
+==========================  =============  ===================================================================
+fakeram_256x128             2              RE buffers A and B, word w holds RE 2w in bits 63:0 and RE 2w + 1 in
+                                           bits 127:64, each in the ``re_tdata`` layout, 216 of 256 words used
+fakeram_256x128             1              channel estimates, RE 2w in bits 47:0 and RE 2w + 1 in bits 111:64,
+                                           each as antenna 0 I, Q then antenna 1 I, Q, 12 bits each
+fakeram7_64x256             1              channel LLRs, word j (j below N / 32) holds LLRs 16j to 16j + 15 in
+                                           bits 95:0 and N / 2 + 16j to N / 2 + 16j + 15 in bits 191:96,
+                                           LLR number t of a half in bits 6t + 5 to 6t
 fakeram7_64x256             LIST_SIZE / 2  upper-stage LLRs of paths 2b and 2b + 1, stages of 256 to 32
-                                   LLRs (30 words), path 2b in bits 95:0 and path 2b + 1 in bits 191:96
-==========================  =====  ===================================================================
+                                           LLRs (30 words), path 2b in bits 95:0 and path 2b + 1 in bits 191:96
+==========================  =============  ===================================================================
 
 Every SRAM input comes straight from a register, and the register that captures SRAM read data sits beside the
 logic that uses it. Paths point at the physical copy that holds each stage, so a split rewrites pointers and not

@@ -103,3 +103,47 @@ Sign-off run on that ECO
 
 The ECO's own extraction read one pin over the slew limit where the sign-off read twelve, so the next ECO
 swaps the drivers of every pin over 90% of the limit (22 drivers on this database).
+
+Slew swaps and the second sign-off run
+--------------------------------------
+
+The ECO stage of 4206f7c adds a slew pass: with the design's transition limit held at 288 ps (90% of the
+kit's 320 ps) in its session only, 117 pins read over it, and the drivers of all but one took their SLVT twin
+(11 drivers; the last, a BUFx24 on a scan-enable branch, is SLVT already). 337 swaps in all; setup +2.6 ps
+and hold +2.1 ps in the stage's own extraction, unchanged. Then ``make final views`` and, on twelve cores
+beside ``make project-checks``::
+
+    signoff run signoff/pscch_dec.toml -j 12 --record                     18 min
+    SIGNOFF OPEN pscch_dec (not signed off): 24 passed; open: routing, drc, lvs, electrical; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+
+====================  =========================================================================
+item                  figure
+====================  =========================================================================
+setup, func           SS +2.6 ps (u_scl.u_leaf.sort_cand_metric[26]_reg to u_scl.u_sort.stage_keys[387]_reg),
+                      TT +175.1 ps, FF +248.7 ps
+setup, shift          SS +4.37 ns, TT +4.52 ns, FF +4.60 ns
+hold, both modes      SS +22.7 ps, TT +11.4 ps, FF +2.5 ps (axil_wdata[22] to u_cfg_regs.write_data[22]_reg)
+clocks                clock-pin slew at TT 33.7 ps, port skew 41.0 ps of 55.6 ps at SS
+electrical            u_cfg_regs.write_word[4]_reg/SE 320.9 ps at FF, in both modes (limit 320 ps)
+routing               33,695 markers in 35 classes, the same as the first run
+drc                   22,722 beyond a stock block's, the same as the first run
+lvs                   43 shorts, 5 database wires missing from the GDS, no open
+power, IR drop        46.92 mW at TT (36.36 mW in the macros); VDD 1.45%, VSS 1.29% (estimates)
+size, utilization     57,392 synthesized cells, 63,968 placed; 51.7%
+====================  =========================================================================
+
+``make project-checks`` on the same final database: 13 passed, 0 failed. Scan shift through 8 chains (2,402
+cycles, 86,235 checks, 0 errors), four-state reset in Icarus (no unknown control output), survivor loop 7
+cycles per information bit, utilization 51.4%, keep-out, pin sides, macro orientation, routing layers, SLVT
+1,512 of 63,968 cells (2.4%), and the register file's read-through-PE-to-write path +14.2 ps at SS.
+
+What is left
+------------
+
+* The sort's foot beside bank 1's pin edge holds 584 of the router's 587 markers, the 43 shorts and most
+  spacing faults: it needs more room at that pin edge before the next route.
+* The sign-off routing check and the DRC deck find corner spacing on M2 and M3 and M2 enclosure of V1 over the
+  whole die, which the router does not report; their cause (via choice or the router's rule set) is not
+  found yet.
+* The scan-enable branch over the slew limit at FF needs another buffer, which costs a route.

@@ -37,8 +37,10 @@ run                             stage reached   LIST_SIZE  cells     WNS clk    
 2026-12-24-swap-eco             global route    4          63,968    +25.4 ps   +190.6 ps    0 ns      +14.9 ps  0         --      --
 2026-12-24-swap-eco             detailed route  4          63,968    -87.8 ps   +238.9 ps    -4.02 ns  -7.2 ps   0         587     --
 2026-12-24-swap-eco             ECO             4          63,968    +2.6 ps    +238.9 ps    0 ns      +2.1 ps   0         587     --
+2026-12-24-swap-eco             sign-off run    4          63,968    +2.6 ps    --           0 ns      +2.5 ps   0         22,722  51.7%
 ==============================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
 
-The sign-off run's DRC figure counts the deck's markers beyond a stock block's; the router left 24,684.
+The sign-off runs' DRC figures count the deck's markers beyond a stock block's; the router left 24,684 in the
+first and 587 in the second.
 The cell counts of the synthesis runs are per module before flattening, and the placement's
 counts exclude taps and macros.
