@@ -143,7 +143,13 @@ What is left
 
 * The sort's foot beside bank 1's pin edge holds 584 of the router's 587 markers, the 43 shorts and most
   spacing faults: it needs more room at that pin edge before the next route.
-* The sign-off routing check and the DRC deck find corner spacing on M2 and M3 and M2 enclosure of V1 over the
-  whole die, which the router does not report; their cause (via choice or the router's rule set) is not
-  found yet.
+* The DRC deck's 20,476 V1.M2.EN.2 markers come from stacked vias: in 300 markers drawn at random from the
+  run's list and looked up in the GDS with KLayout, every V1 had a V2 straight above it and no M2 wire, only
+  the two vias' 28 x 18 nm M2 pads. Their M2 end-cap is exactly 5 nm, and the deck's rule
+  (``m2 & v1.sized(5 nm + 2 dbu) - v1``, opened by 2.5 nm) keeps only end-caps wider than that, which a wire
+  running on gives. The router does not flag them. A V1 to M3 escape without an M2 segment is what to take
+  away next, for example by a VIA12 with a wider M2 end-cap in a run-time copy of the technology LEF, or by
+  keeping more M2 free for pin escapes.
+* The sign-off routing check's corner-spacing markers on M2 and M3 (842 and 4,795, among them M3 wires
+  against the VSS rails) are not reported by the router either; their cause is not found yet.
 * The scan-enable branch over the slew limit at FF needs another buffer, which costs a route.
