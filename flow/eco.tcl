@@ -2,14 +2,13 @@
 # which keep every cell's outline and pins, so that no wire changes. OpenROAD's detailed router routes every
 # net again from the guides on each call (an incremental try on 40c70c3 assigned tracks to all nets again and
 # read 854,297 markers at 30% of its first round, runs/2026-12-23-second-route.rst), and a second route costs
-# as much as the first. Setup takes faster twins (LVT and RVT to SLVT) on the failing paths, hold
-# takes slower twins on short paths where setup has room, and slow clock leaf drivers take their SLVT twin.
-# What needs new buffers or sizes (the rest of hold, electrical limits) stays reported; global-route repair
-# keeps a hold margin for it. With no violation, the routed database passes unchanged.
+# as much as the first. Setup takes faster twins (LVT and RVT to SLVT) on the failing paths, hold takes
+# slower twins on short paths where setup has room, and slow clock leaf drivers and the drivers of pins near
+# the slew limit take their SLVT twin. What needs new buffers or sizes (the rest of hold and slew) stays
+# reported; global-route repair keeps margins for it. With no violation, the routed database passes unchanged.
 
 source flow/util.tcl
 
-set hold_margin 5.0
 set in_odb $build_dir/8_route.odb
 set out_odb $build_dir/8_eco.odb
 set spef $build_dir/8_eco.spef
@@ -41,31 +40,6 @@ proc extract {label} {
   report_tns -min
   report_slack_per_clock
   report_check_types -max_slew -max_capacitance -max_fanout
-}
-
-# Pins of each signal net, and the master and place of each instance
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-proc snapshot {} {
-  set nets [dict create]
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} continue
-    dict set nets [$net getName] [net_pins $net]
-  }
-  set insts [dict create]
-  foreach inst [$::block getInsts] {
-    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return [list $nets $insts]
 }
 
 # Yosys reads no netlist in which a net and a cell share a name (the clock tree stage gave an SRAM clock leaf
@@ -152,8 +126,10 @@ foreach inst [slow_clock_drivers] {
 }
 puts "clock leaf drivers over 60 ps after the swaps: [llength [slow_clock_drivers]]"
 
-# Cells changed under read parasitics stop the resizer (EST-0104), so the parasitics are read again; the wires
-# are unchanged
+# After each batch of swaps the placement estimate is set again (the resizer stops with EST-0104 on cells
+# changed under read parasitics) and the extracted parasitics of the unchanged wires are read over it, and
+# timing is updated in full: slacks read straight after a swap, without it, were inconsistent on the
+# clock-tree database.
 proc reread_parasitics {} {
   estimate_parasitics -placement
   read_spef $::spef
@@ -163,8 +139,7 @@ reread_parasitics
 
 # Setup: every cell of the worst path into each failing endpoint takes its SLVT twin, launching register
 # included, where hold at its outputs keeps the guard. The resizer's own threshold-voltage move crashed here
-# (signal 11 in the global router's callback on its first swap, since the routed database carries guides), so
-# the swaps are made directly. A pass's swaps go in together, timing is updated in full on the extracted
+# (signal 11 in the global router's callback on its first swap), so the swaps are made directly. A pass's swaps go in together, timing is updated in full on the extracted
 # parasitics, and a swap that takes hold at its outputs under zero is undone.
 set hold_guard 5.0
 proc pin_slack {pin kind} {
