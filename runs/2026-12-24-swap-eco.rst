@@ -153,3 +153,22 @@ What is left
 * The sign-off routing check's corner-spacing markers on M2 and M3 (842 and 4,795, among them M3 wires
   against the VSS rails) are not reported by the router either; their cause is not found yet.
 * The scan-enable branch over the slew limit at FF needs another buffer, which costs a route.
+
+CI rehearsal and repeatability
+------------------------------
+
+``.ci/run`` on a fresh clone in another folder (with ``CI=true`` and an empty HOME) failed on one item:
+``check utilization: FAIL 49.0%`` of the floorplan check, with the band at 49% to 55%. The clone's placement
+covered 48.998% of the core against 49.049% for the placement of this record: the two flows started from
+different netlists. Synthesis is not repeatable from run to run: three runs of ``make synth`` on one tree (two
+in the same folder) gave three different netlists, with structural differences across the front end, not
+only in cell names; the synthesized cell count has read 57,390 to 57,398 across sessions. The figures of this
+record come from one such draw; a rebuild lands near them but not on them. The source of the difference
+(the ABC step or the reader) is not found yet.
+
+The floorplan check held the placement to the band of the final block, although the clock tree, its hold
+buffers and global-route repair still had to come (49.0% to 51.4% in this record). Until the clock tree is
+built, its lower edge now stands 2.5 points lower (46.5%); the final database is held to 49% to 55% by
+check-final as before. On the placement of this record the item reads 49.05% and passes; on a copy with every
+fourth standard cell removed it reads 43.04% and fails; on the clock-tree database it takes the full band
+(50.60%, pass).

@@ -89,9 +89,18 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$area / $core_area}]
-item utilization [expr {abs($utilization - $target_utilization) <= $utilization_band}] \
-  [format "%.1f%% of %.0f um2, target %.0f%% +- %.0f (taps of %.0f um2 left out)" [expr {100 * $utilization}] \
-    $core_area [expr {100 * $target_utilization}] [expr {100 * $utilization_band}] $taps]
+# Before the clock tree, the tree, its hold buffers and global-route repair are still to come: they took the
+# route of 4206f7c from 49.0% at placement to 51.4% on the final database (runs/2026-12-24-swap-eco.rst), and two
+# syntheses of one tree in different folders placed at 49.05% and 49.00%. Until then the band's lower edge
+# stands lower by that share; the final database is held to the band itself by check-final.
+set tree_built [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]] > 0}]
+set pending_growth [expr {$tree_built ? 0.0 : 0.025}]
+set low [expr {$target_utilization - $utilization_band - $pending_growth}]
+set high [expr {$target_utilization + $utilization_band}]
+item utilization [expr {$utilization >= $low && $utilization <= $high}] \
+  [format "%.2f%% of %.0f um2, target %.0f%% +- %.0f, %.1f%% to %.1f%% %s (taps of %.0f um2 left out)" \
+    [expr {100 * $utilization}] $core_area [expr {100 * $target_utilization}] [expr {100 * $utilization_band}] \
+    [expr {100 * $low}] [expr {100 * $high}] [expr {$tree_built ? "with the clock tree built" : "before the clock tree"}] $taps]
 
 # Outline
 set ratio [expr {double([$die dx]) / [$die dy]}]
