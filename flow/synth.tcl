@@ -44,6 +44,9 @@ yosys rename -wire -suffix _reg t:*DFF*
 # Single-bit unpacked arrays (logic above [2]) flatten with element 0 as the top bit, so their flip-flops
 # would carry the other element's name. They stay unnamed.
 yosys rename -hide {eq_demap*/c:above*_reg} {eq_demap*/c:below*_reg}
+# splitnets leaves the design's objects in an order that changes from run to run, and ABC then maps a different
+# netlist each time; sorted, two runs give the same netlist
+yosys sort
 
 # Flip-flops onto DFFHQNx1, which has a scan twin
 set dont_use_args {}
