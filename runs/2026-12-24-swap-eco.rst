@@ -163,8 +163,11 @@ covered 48.998% of the core against 49.049% for the placement of this record: th
 different netlists. Synthesis is not repeatable from run to run: three runs of ``make synth`` on one tree (two
 in the same folder) gave three different netlists, with structural differences across the front end, not
 only in cell names; the synthesized cell count has read 57,390 to 57,398 across sessions. The figures of this
-record come from one such draw; a rebuild lands near them but not on them. The source of the difference
-(the ABC step or the reader) is not found yet.
+record come from one such draw. Written out at steps of the synthesis script, two runs were identical up to
+``splitnets`` and the register renames and differed after them, in the order of the design's objects only;
+ABC then mapped different netlists. d4584a3 sorts the design (``sort``) after the renames: two runs then gave
+byte-identical netlists of 57,546 cells in Yosys's count. From that commit on a rebuild repeats, but the
+physical figures above come from the unsorted netlist and have not been made again on the sorted one.
 
 The floorplan check held the placement to the band of the final block, although the clock tree, its hold
 buffers and global-route repair still had to come (49.0% to 51.4% in this record). Until the clock tree is
@@ -172,3 +175,7 @@ built, its lower edge now stands 2.5 points lower (46.5%); the final database is
 check-final as before. On the placement of this record the item reads 49.05% and passes; on a copy with every
 fourth standard cell removed it reads 43.04% and fails; on the clock-tree database it takes the full band
 (50.60%, pass).
+
+``.ci/run`` on a fresh clone of d4584a3 in another folder: ``ci: 6 passed, 0 failed`` in about 21 minutes;
+its synthesis gave the same netlist, byte for byte, as the two sorted runs in the work tree, and its
+placement read 49.04% in the floorplan check.

@@ -55,8 +55,9 @@ What stays open is physical. The router leaves 587 markers, 584 of them in the s
 sign-off routing check and the DRC deck count many more markers than the router over the whole die, chiefly
 corner spacing on M2 and M3 and M2 enclosure of V1, whose cause is not found yet. One scan-enable pin is 0.9 ps
 over the slew limit at FF behind a driver that is SLVT already. Every open item stands in signoff/pending with
-its figure. Synthesis is not repeatable from run to run (three runs, three netlists), so a rebuild lands near
-these figures but not on them; the cause is not found yet (runs/2026-12-24-swap-eco.rst). The surviving mutant 104 changes only the level-1 pointers between a clear and their first write,
+its figure. Synthesis was not repeatable from run to run (three runs, three netlists) until d4584a3 sorted the
+design after `splitnets`; the physical figures above come from an unsorted netlist, and a rebuild from the
+sorted one repeats but has not been judged yet (runs/2026-12-24-swap-eco.rst). The surviving mutant 104 changes only the level-1 pointers between a clear and their first write,
 which nothing reads.
 
 ## Required tools
