@@ -139,8 +139,9 @@ reread_parasitics
 
 # Setup: every cell of the worst path into each failing endpoint takes its SLVT twin, launching register
 # included, where hold at its outputs keeps the guard. The resizer's own threshold-voltage move crashed here
-# (signal 11 in the global router's callback on its first swap), so the swaps are made directly. A pass's swaps go in together, timing is updated in full on the extracted
-# parasitics, and a swap that takes hold at its outputs under zero is undone.
+# (signal 11 in the global router's callback on its first swap), so the swaps are made directly. A pass's
+# swaps go in together, timing is updated in full on the extracted parasitics, and a swap that takes hold at
+# its outputs under zero is undone.
 set hold_guard 5.0
 proc pin_slack {pin kind} {
   set slack [get_property $pin slack_$kind]
@@ -160,9 +161,9 @@ proc inst_slack {sta_inst kind} {
   return $worst
 }
 # Cells of the worst path into each endpoint of a kind under a slack, from the endpoint back to the launching
-# register; the clock network ahead of it is left alone. Every path is read before any slack query, since a
-# query may update the timing graph and free them.
-# A path lists its pins from the endpoint back to the clock source.
+# register (a path lists its pins from the endpoint back to the clock source), the endpoint's own cell left
+# out; the clock network ahead of the register is left alone. Every path is read before any slack query or
+# swap, since a query may update the timing graph and free them.
 set registers [dict create]
 foreach reg [all_registers -cells] {
   dict set registers $reg 1
@@ -184,6 +185,25 @@ proc failing_paths {kind slack} {
   }
   return $paths
 }
+# A pass's swaps, each {inst sta_inst master twin ...}, go in together and timing is updated in full; the
+# undone ones take their master back
+proc apply_swaps {swaps} {
+  foreach swap $swaps {
+    lassign $swap inst sta_inst master twin
+    $inst swapMaster $twin
+  }
+  reread_parasitics
+}
+proc undo_swaps {swaps} {
+  foreach swap $swaps {
+    lassign $swap inst sta_inst master
+    $inst swapMaster $master
+  }
+  if {[llength $swaps]} {
+    reread_parasitics
+  }
+  return [llength $swaps]
+}
 proc swappable {inst} {
   set master [$inst getMaster]
   return [expr {![$master isBlock] && ![string match ICG* [$master getName]] && [vt_of $master] ne ""}]
@@ -195,10 +215,7 @@ for {set pass 1} {$pass <= 10 && [sta::worst_slack_cmd max] < 0} {incr pass} {
   set swaps {}
   set taken [dict create]
   foreach path $paths {
-    lassign $path end_pin cells
-    set end_inst [$end_pin instance]
-    foreach sta_inst $cells {
-      if {$sta_inst eq $end_inst} continue
+    foreach sta_inst [lindex $path 1] {
       set inst [sta::sta_to_db_inst $sta_inst]
       if {[dict exists $taken $inst] || ![swappable $inst]} continue
       set master [$inst getMaster]
@@ -209,22 +226,10 @@ for {set pass 1} {$pass <= 10 && [sta::worst_slack_cmd max] < 0} {incr pass} {
       dict set taken $inst 1
     }
   }
-  foreach swap $swaps {
-    lassign $swap inst sta_inst master twin
-    $inst swapMaster $twin
-  }
-  reread_parasitics
-  set undone 0
-  foreach swap $swaps {
-    lassign $swap inst sta_inst master twin
-    if {[inst_slack $sta_inst min] < 0} {
-      $inst swapMaster $master
-      incr undone
-    }
-  }
-  if {$undone} {
-    reread_parasitics
-  }
+  apply_swaps $swaps
+  set undone [undo_swaps [lmap swap $swaps {
+    if {[inst_slack [lindex $swap 1] min] < 0} {set swap} else continue
+  }]]
   incr setup_swaps [expr {[llength $swaps] - $undone}]
   incr setup_undone $undone
   puts [format "setup pass %d: %d endpoints under 0 ps, %d swaps, %d undone; worst setup %.1f ps, worst hold %.1f ps" \
@@ -246,17 +251,12 @@ set slower {SL L L R}
 set hold_swaps 0
 set hold_undone 0
 for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd min] * 1e12 < $hold_target} {incr pass} {
-  # Every path is read before any swap, since a swap invalidates them
   set swaps {}
   set taken [dict create]
   set paths [failing_paths min $hold_target]
   foreach path $paths {
     lassign $path end_pin cells
-    set end_inst [$end_pin instance]
-    set seen {}
     foreach sta_inst $cells {
-      if {$sta_inst eq $end_inst || $sta_inst in $seen} continue
-      lappend seen $sta_inst
       set inst [sta::sta_to_db_inst $sta_inst]
       if {[dict exists $taken $inst]} break
       set master [$inst getMaster]
@@ -270,22 +270,11 @@ for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd min] * 1e12 < $hold_target
       break
     }
   }
-  foreach swap $swaps {
-    lassign $swap inst sta_inst master twin
-    $inst swapMaster $twin
-  }
-  reread_parasitics
-  set undone 0
-  foreach swap $swaps {
+  apply_swaps $swaps
+  set undone [undo_swaps [lmap swap $swaps {
     lassign $swap inst sta_inst master twin end_pin before
-    if {[pin_slack $end_pin min] <= $before + 0.05 || [inst_slack $sta_inst max] < 0} {
-      $inst swapMaster $master
-      incr undone
-    }
-  }
-  if {$undone} {
-    reread_parasitics
-  }
+    if {[pin_slack $end_pin min] <= $before + 0.05 || [inst_slack $sta_inst max] < 0} {set swap} else continue
+  }]]
   incr hold_swaps [expr {[llength $swaps] - $undone}]
   incr hold_undone $undone
   puts [format "hold pass %d: %d endpoints under %.1f ps, %d swaps, %d undone; worst hold %.1f ps, worst setup %.1f ps" \
@@ -316,6 +305,7 @@ set slew_swaps 0
 for {set pass 1} {$pass <= 2} {incr pass} {
   set violators [slew_violators]
   set swaps {}
+  set taken [dict create]
   foreach name $violators {
     set pin [get_pins -quiet $name]
     if {$pin eq "" || [$pin net] eq "NULL"} continue
@@ -331,16 +321,13 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     if {$driver eq ""} continue
     set sta_inst [$driver instance]
     set inst [sta::sta_to_db_inst $sta_inst]
-    if {![swappable $inst] || [vt_of [$inst getMaster]] eq "SL" || $inst in [lmap swap $swaps {lindex $swap 0}]} continue
+    if {[dict exists $taken $inst] || ![swappable $inst] || [vt_of [$inst getMaster]] eq "SL"} continue
     set twin [vt_twin [$inst getMaster] SL]
     if {$twin eq "NULL" || [inst_slack $sta_inst min] < $hold_guard} continue
-    lappend swaps [list $inst [$inst getMaster] $twin]
+    lappend swaps [list $inst $sta_inst [$inst getMaster] $twin]
+    dict set taken $inst 1
   }
-  foreach swap $swaps {
-    lassign $swap inst master twin
-    $inst swapMaster $twin
-  }
-  reread_parasitics
+  apply_swaps $swaps
   incr slew_swaps [llength $swaps]
   puts [format "slew pass %d: %d pins over %.0f ps, %d drivers to SLVT; %d over after it; worst setup %.1f ps, worst hold %.1f ps" \
     $pass [llength $violators] [expr {320.0 * $slew_share}] [llength $swaps] [llength [slew_violators]] \
