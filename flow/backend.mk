@@ -26,8 +26,12 @@ $(FLOW_BUILD)/8_grt.odb: $(FLOW_BUILD)/7_cts.odb flow/route.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/8_grt.odb flow/route.tcl $(FLOW_COMMON)
 	$(call openroad_stage,flow/route.tcl,8_route,ROUTE_STAGE=detail)
 
+# Parasitics of the routed database, extracted in a session that writes no database
+$(FLOW_BUILD)/8_eco.spef: $(FLOW_BUILD)/8_route.odb flow/eco.tcl $(FLOW_COMMON)
+	$(call openroad_stage,flow/eco.tcl,8_extract,ECO_STEP=extract)
+
 # Timing ECO on the routed database (passes it unchanged when nothing is violated)
-$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_route.odb flow/eco.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_eco.spef flow/eco.tcl $(FLOW_COMMON)
 	$(call openroad_stage,flow/eco.tcl,8_eco,ECO_REPAIR=$(ECO_REPAIR))
 
 $(FLOW_BUILD)/9_final.odb $(FLOW_BUILD)/9_final.def $(FLOW_BUILD)/9_final.gds &: $(FLOW_BUILD)/8_eco.odb flow/final.tcl $(FLOW_COMMON)

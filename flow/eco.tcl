@@ -21,27 +21,6 @@ set_estimate_rc
 set_dont_use $::dont_use_cells
 set_routing
 
-# Parasitics of the routed wires, extracted with the platform's rules. Nets that the repair changes are estimated
-# from placement, so the placement estimate is set first and the extraction then replaces it on every routed net.
-define_process_corner -ext_model_index 0 X
-proc extract {label} {
-  estimate_parasitics -placement
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  file delete $::spef
-  write_spef $::spef
-  if {![file exists $::spef]} {
-    error "no parasitics extracted"
-  }
-  read_spef $::spef
-  puts "--- $label (extracted parasitics)"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_tns -min
-  report_slack_per_clock
-  report_check_types -max_slew -max_capacitance -max_fanout
-}
-
 # Yosys reads no netlist in which a net and a cell share a name (the clock tree stage gave an SRAM clock leaf
 # buffer and its output net one name), so such nets take a suffix
 proc rename_clashing_nets {} {
@@ -63,7 +42,38 @@ proc rename_clashing_nets {} {
 }
 
 rename_clashing_nets
-extract "routed"
+
+# Parasitics of the routed wires, extracted with the platform's rules in a session of its own
+# (ECO_STEP=extract), which writes no database: extract_parasitics drops the router's patch wires, and a
+# database written after it read 33,547 markers in the sign-off routing check where the routed one read 587.
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  file delete $spef
+  write_spef $spef
+  if {![file exists $spef]} {
+    error "no parasitics extracted"
+  }
+  exit
+}
+
+# Nets that the swaps change are estimated from placement, so the placement estimate is set first and the
+# extracted parasitics then replace it on every routed net. After each batch of swaps this is done again
+# (the resizer stops with EST-0104 on cells changed under read parasitics), and timing is updated in full:
+# slacks read straight after a swap, without it, were inconsistent on the clock-tree database.
+proc reread_parasitics {} {
+  estimate_parasitics -placement
+  read_spef $::spef
+  sta::find_timing_cmd 1
+}
+reread_parasitics
+puts "--- routed (extracted parasitics)"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_slack_per_clock
+report_check_types -max_slew -max_capacitance -max_fanout
 # ECO_REPAIR=0 passes the routed database on with only the renames, for a sign-off run on the route as it is
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
   puts "ECO_REPAIR=0: the routed database passes unchanged"
@@ -125,17 +135,6 @@ foreach inst [slow_clock_drivers] {
   $inst swapMaster $twin
 }
 puts "clock leaf drivers over 60 ps after the swaps: [llength [slow_clock_drivers]]"
-
-# After each batch of swaps the placement estimate is set again (the resizer stops with EST-0104 on cells
-# changed under read parasitics) and the extracted parasitics of the unchanged wires are read over it, and
-# timing is updated in full: slacks read straight after a swap, without it, were inconsistent on the
-# clock-tree database.
-proc reread_parasitics {} {
-  estimate_parasitics -placement
-  read_spef $::spef
-  sta::find_timing_cmd 1
-}
-reread_parasitics
 
 # Setup: every cell of the worst path into each failing endpoint takes its SLVT twin, launching register
 # included, where hold at its outputs keeps the guard. The resizer's own threshold-voltage move crashed here

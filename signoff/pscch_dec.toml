@@ -4,10 +4,16 @@ design = "design.json"
 # The two clocks share one source and cfg_clk edges fall on clk edges.
 related_clocks = [["clk", "cfg_clk"]]
 
+# The layout checks read the final database and GDS of the flow's build folder. While working, -D odb_stage=8_route
+# or 8_eco judges an earlier stage's database (the routing check alone), and -D flow_build=FOLDER another build.
+[vars]
+flow_build = "build/flow"
+odb_stage = "9_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/9_final.odb"
-gds = "build/flow/9_final.gds"
+odb = "$flow_build/$odb_stage.odb"
+gds = "$flow_build/9_final.gds"
 
 [[mode]]
 name = "func"
