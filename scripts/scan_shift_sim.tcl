@@ -3,7 +3,7 @@
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set kit_verilog $flow_home/platforms/asap7/verilog/stdcell
 set root [file normalize [file join [file dirname [info script]] ..]]
-set macro_models [list $root/sim/fakeram_256x128.v $root/sim/fakeram7_64x256.v]
+set macro_models [list $root/sim/fakeram_array.v $root/sim/fakeram_256x128.v $root/sim/fakeram7_64x256.v]
 
 proc check {name ok figure} {
   puts "check $name: [expr {$ok ? "PASS" : "FAIL"}] $figure"

@@ -33,7 +33,8 @@ print(" ".join(design["files"] + design["bench"]["files"]))}]
   set jobs [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 2}]
   if {[catch {exec verilator --binary --timing -j $jobs --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       -Wno-UNOPTFLAT -Wno-MODDUP --top-module pscch_dec_tb -Mdir $out_dir/obj -o bench \
-      {*}$files sim/fakeram_256x128.v sim/fakeram7_64x256.v $out_dir/clock_gate_model.v scripts/survivor_loop.sv \
+      {*}$files sim/fakeram_array.v sim/fakeram_256x128.v sim/fakeram7_64x256.v $out_dir/clock_gate_model.v \
+      scripts/survivor_loop.sv \
       > $out_dir/build.log 2>@1} message]} {
     puts [exec tail -20 $out_dir/build.log]
     error "Verilator build failed"

@@ -26,11 +26,11 @@ sdc = ["constraints/shift.sdc"]
 # The kit's model of fakeram_256x128 ORs writes, and fakeram7_64x256 has none.
 [[macro]]
 name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
+model = ["sim/fakeram_array.v", "sim/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["sim/fakeram7_64x256.v"]
+model = ["sim/fakeram_array.v", "sim/fakeram7_64x256.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,4 +1,4 @@
-// Simulation model of the fakeram_256x128 macro: whole-word writes, read data one cycle after ce_in
+// Simulation model of the fakeram_256x128 macro
 module fakeram_256x128 (
   rd_out,
   addr_in,
@@ -8,23 +8,23 @@ module fakeram_256x128 (
   ce_in
 );
 
-  output reg [127:0] rd_out;
-  input      [7:0]   addr_in;
-  input              we_in;
-  input      [127:0] wd_in;
-  input              clk;
-  input              ce_in;
+  output [127:0] rd_out;
+  input  [7:0]   addr_in;
+  input          we_in;
+  input  [127:0] wd_in;
+  input          clk;
+  input          ce_in;
 
-  reg [127:0] mem [0:255];
-
-  // a read during a write returns the old word, and rd_out holds while ce_in is low
-  always @(posedge clk) begin
-    if (ce_in) begin
-      rd_out <= mem[addr_in];
-      if (we_in) begin
-        mem[addr_in] <= wd_in;
-      end
-    end
-  end
+  fakeram_array #(
+    .WIDTH        (128),
+    .ADDRESS_BITS (8)
+  ) array (
+    .rd_out  (rd_out),
+    .addr_in (addr_in),
+    .we_in   (we_in),
+    .wd_in   (wd_in),
+    .clk     (clk),
+    .ce_in   (ce_in)
+  );
 
 endmodule
