@@ -2,13 +2,7 @@
 
 source flow/util.tcl
 
-load_stage $build_dir/6_stitch.odb
-read_constraints func
-set_estimate_rc
-set_dont_use $dont_use_cells
-
-set block [ord::get_db_block]
-set db [ord::get_db]
+open_stage $build_dir/6_stitch.odb
 set tap_lead 30.0
 set hold_margin 5.0
 set setup_margin 0.0

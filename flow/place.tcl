@@ -51,12 +51,93 @@ estimate_parasitics -placement
 report_slack_per_clock
 write_db $build_dir/5_place_global.odb
 
-# Port buffers and electrical repair. Both modes hold scan_en by case analysis, which keeps buffer_ports and
-# repair_design off its 9,700 loads, so it is released while they run.
-unset_case_analysis [get_ports scan_en]
+# Scan-enable tree. A leaf drives at most 32 SE pins within a box of 40 um (width plus height), and a trunk
+# buffer at most 8 buffers within 80 um. The wire estimate's 32 ohm/um makes wire length, not load, set the
+# slew of a trunk net, so its box grows only when a level would merge nothing, and a group of one goes up
+# to the next level without a buffer.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set port_net [[$block findBTerm scan_en] getNet]
+set points {}
+foreach iterm [$port_net getITerms] {
+  set box [[$iterm getInst] getBBox]
+  lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set tree_nets [list $port_net]
+set tree_cells {}
+set level 0
+set max_count 32
+set max_span [ord::microns_to_dbu 40.0]
+set master [$db findMaster BUFx8_ASAP7_75t_L]
+while {$level == 0 || [llength $points] > 1} {
+  set groups [cluster_by_location $points $max_count $max_span]
+  if {$level > 0 && [llength $groups] == [llength $points]} {
+    set max_span [expr {$max_span * 3 / 2}]
+    continue
+  }
+  set next {}
+  set buffers 0
+  foreach group $groups {
+    if {$level > 0 && [llength $group] == 1} {
+      lappend next {*}$group
+      continue
+    }
+    set x [expr {[::tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+    set name scan_en_tree_${level}_$buffers
+    set buffer [new_cell $master $name [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType SIGNAL
+    [$buffer findITerm Y] connect $net
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend next [list [$buffer findITerm A] $x $y]
+    lappend tree_cells $buffer
+    lappend tree_nets $net
+    incr buffers
+  }
+  puts [format "scan_en tree level %d: %d %s, groups within %.0f um" $level $buffers [$master getName] \
+    [ord::dbu_to_microns $max_span]]
+  set points $next
+  incr level
+  set max_count 8
+  if {$level == 1} {
+    set max_span [ord::microns_to_dbu 80.0]
+    set master [$db findMaster BUFx12_ASAP7_75t_L]
+  }
+}
+
+# Port buffer at the pin
+set pin_box [[$block findBTerm scan_en] getBBox]
+set buffer [new_cell [$db findMaster BUFx12_ASAP7_75t_L] scan_en_input [$pin_box xMin] [[$block getCoreArea] yMin]]
+[$buffer findITerm A] connect $port_net
+set net [odb::dbNet_create $block scan_en_input]
+$net setSigType SIGNAL
+[$buffer findITerm Y] connect $net
+[lindex $points 0 0] connect $net
+lappend tree_cells $buffer
+lappend tree_nets $net
+puts "scan_en tree: [llength $tree_cells] buffers"
+
+# The tree is marked dont_touch so that no later repair adds to it or resizes it. Without it, repair on the
+# routed database could only have buffered a branch that had gone over the slew limit. Its supplies are
+# connected first, because global_connect passes over dont_touch instances.
+connect_supplies
+foreach net $tree_nets {
+  $net setDoNotTouch 1
+}
+foreach inst $tree_cells {
+  $inst setDoNotTouch 1
+}
+
+# Port buffers and electrical repair. The tree's netlist edits bypass the estimator, so the estimate is
+# redone first, or buffer_ports stops on EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 
 # Repair buffers can land over the 84 um RE buffers, up to 160 rows from a free row
 set displacement {1000 400}

@@ -2,13 +2,7 @@
 
 source flow/util.tcl
 
-load_stage $build_dir/5_place.odb
-read_constraints func
-set_estimate_rc
-set_dont_use $dont_use_cells
-
-set block [ord::get_db_block]
-set db [ord::get_db]
+open_stage $build_dir/5_place.odb
 set chain_count 8
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
@@ -354,12 +348,7 @@ puts "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mat
 # Legal places for the new cells, then buffering of the new long nets
 legalize
 estimate_parasitics -placement
-
-# The functional constraints hold scan_en at 0, which keeps its net of some ten thousand enable pins
-# out of electrical repair. Released here, it gets its buffer tree.
-unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 legalize
 check_placement
 connect_supplies

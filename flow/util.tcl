@@ -370,3 +370,29 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   set_dont_use [get_lib_cells HB*]
 }
+
+# Points {item x y} split at the median of their wider side until each group holds at most max_count points
+# within a box of at most max_span DBU, width plus height
+proc cluster_by_location {points max_count max_span} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] < 2 || ([llength $points] <= $max_count && $width + $height <= $max_span)} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cluster_by_location [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
+    [cluster_by_location [lrange $sorted $half end] $max_count $max_span]]
+}
+
+# Open a stage after placement: its database, the functional constraints, wire estimates and the dont-use list
+proc open_stage {odb} {
+  load_stage $odb
+  read_constraints func
+  set_estimate_rc
+  set_dont_use $::dont_use_cells
+  set ::block [ord::get_db_block]
+  set ::db [ord::get_db]
+}
