@@ -20,6 +20,21 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 COMMON := flow/setup.tcl flow/util.tcl
 OPENROAD := openroad -no_init -no_splash -exit
 
+# Content stamps. Each stage depends on the stamp of its inputs alone: the MD5 sum of every input file (scripts,
+# constraints, RTL, the previous stage's outputs) and the settings that the stage reads. The stamp is rewritten
+# only when that content changes, so a fresh checkout, or a build folder restored with its dates, redoes no stage
+# whose inputs are unchanged, and a changed input redoes its stage and each later stage whose inputs then
+# change. Each make writes its sum to a file of its own first, so that makes running side by side (as in CI)
+# do not mix their sums. The installed tools and kit are not stamped.
+STAMPS := $(BUILD)/stamps
+.PHONY: FORCE
+FORCE:
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(STAMPS); \
+	new=$@.$$$$; \
+	{ md5sum $(filter-out FORCE,$^); echo "settings: $(strip $(SETTINGS_$*))"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp $*: inputs changed"; fi
+
 .PHONY: all synth floorplan pdn scan place image final-image ci-flow check-floorplan check-settings ci clean signoff
 
 all: place
@@ -32,32 +47,44 @@ place: $(BUILD)/5_place.odb
 image: $(BUILD)/5_place.png
 final-image: $(BUILD)/9_final.png
 
-$(BUILD)/1_synth.v: $(RTL) design.json flow/synth.tcl flow/setup.tcl flow/units.py
+SETTINGS_1_synth = LIST_SIZE=$(LIST_SIZE) ABC_DELAY=$(ABC_DELAY)
+$(STAMPS)/1_synth.md5: $(RTL) design.json flow/synth.tcl flow/setup.tcl flow/units.py
+$(BUILD)/1_synth.v $(BUILD)/1_synth.hierarchy.tsv &: $(STAMPS)/1_synth.md5
 	@mkdir -p $(LOGS)
 	yosys -c flow/synth.tcl -l $(LOGS)/1_synth.log > /dev/null || (tail -20 $(LOGS)/1_synth.log; exit 1)
 	python3 flow/units.py $(BUILD)/1_synth.stat.json --hierarchy $(BUILD)/1_synth.hierarchy.tsv \
 		| tee $(BUILD)/1_synth.units.txt
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl constraints/func.sdc $(COMMON)
+SETTINGS_2_floorplan = CORE_SIZE=$(CORE_SIZE)
+$(STAMPS)/2_floorplan.md5: $(BUILD)/1_synth.v $(BUILD)/1_synth.hierarchy.tsv flow/floorplan.tcl constraints/func.sdc \
+  $(COMMON)
+$(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.md5
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(COMMON)
+$(STAMPS)/3_pdn.md5: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(COMMON)
+$(BUILD)/3_pdn.odb: $(STAMPS)/3_pdn.md5
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
 
-$(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl $(COMMON)
+$(STAMPS)/4_scan.md5: $(BUILD)/3_pdn.odb flow/scan.tcl $(COMMON)
+$(BUILD)/4_scan.odb: $(STAMPS)/4_scan.md5
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/4_scan.log
 
-$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl constraints/func.sdc $(COMMON)
+SETTINGS_5_place = PLACE_DENSITY=$(PLACE_DENSITY) NUM_THREADS=$(NUM_THREADS)
+$(STAMPS)/5_place.md5: $(BUILD)/4_scan.odb $(BUILD)/1_synth.hierarchy.tsv flow/place.tcl constraints/func.sdc $(COMMON)
+$(BUILD)/5_place.odb: $(STAMPS)/5_place.md5
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
 
-$(BUILD)/5_place.png: $(BUILD)/5_place.odb flow/image.py
+$(STAMPS)/5_place.png.md5: $(BUILD)/5_place.odb flow/image.py
+$(BUILD)/5_place.png: $(STAMPS)/5_place.png.md5
 	klayout -zz -rd shapes=$(BUILD)/5_place.shapes.tsv -rd png=$@ -r flow/image.py
 
-$(BUILD)/9_final.png: $(BUILD)/9_final.odb flow/image.py
+$(STAMPS)/9_final.png.md5: $(BUILD)/9_final.odb flow/image.py
+$(BUILD)/9_final.png: $(STAMPS)/9_final.png.md5
 	klayout -zz -rd shapes=$(BUILD)/9_final.shapes.tsv -rd png=$@ -r flow/image.py
 
 # Shift-mode constraints read cleanly on the placed design
-$(BUILD)/5_place.shift.ok: $(BUILD)/5_place.odb constraints/shift.sdc flow/check_shift.tcl $(COMMON)
+$(STAMPS)/5_place.shift.md5: $(BUILD)/5_place.odb constraints/shift.sdc flow/check_shift.tcl $(COMMON)
+$(BUILD)/5_place.shift.ok: $(STAMPS)/5_place.shift.md5
 	$(OPENROAD) flow/check_shift.tcl 2>&1 | tee $(LOGS)/5_place.shift.log
 	touch $@
 
