@@ -168,12 +168,15 @@ foreach inst $west_flank {
   set y [expr {$y - $bank_height - $flank_gap}]
 }
 
-# A single east bank stands east of the column, just above the keep-out, so that its pins face the processing
-# elements across the whole column. At the foot of the column it faced bank 0's pins across a 20 um slot,
-# where global routing overflowed.
+# A single east bank stands against the east edge, just above the keep-out, so that its pins face the
+# processing elements across the whole column. At the foot of the column it faced bank 0's pins across a
+# 20 um slot, where global routing overflowed. Standing at the column's east edge, it left the sort's strip
+# 7 um wide beside its pins, and 584 of 587 detailed-route markers were there.
 if {[llength $east_flank] == 1} {
-  set east_x $east_edge
-  put_macro [lindex $east_flank 0] $east_x [expr {$core_lly + $keepout_size + $channel}] R0
+  set east_bank [lindex $east_flank 0]
+  put_macro $east_bank [expr {$core_urx - $bank_width}] [expr {$core_lly + $keepout_size + $channel}] R0
+  set east_x [ord::dbu_to_microns [[$east_bank getBBox] xMin]]
+  set east_edge $east_x
 } else {
   set east_x [expr {$east_edge - $bank_width}]
   foreach inst $east_flank y [list [expr {$core_ury - $bank_height}] $core_lly] {
@@ -351,18 +354,46 @@ set pe_top [top_for_area $column_llx $core_lly $column_urx [region_area {scl_pe_
 # them against the region's edges: with the sort as a block inside the register file's outline, 15 um bins
 # beside the block were 96% full, and with the gap between the west macros in the register file's region,
 # half the chllr macro's area was covered. The sort takes the column's east strip over the full height,
-# with room for 0.3 of its cells' area, since repair buffers on its select fan-out filled 77-81% of the
-# earlier block after the clock tree.
-set sort_area [expr {[region_area pm_sort] * $region_density / 0.3}]
-set sort_west $column_urx
-while {$sort_west > $column_llx && [free_area $sort_west $pe_top $column_urx $core_ury] < $sort_area} {
-  set sort_west [expr {$sort_west - $site_width}]
-}
+# with room for 0.25 of its cells' area, since repair buffers on its select fan-out filled 77-81% of an
+# earlier block after the clock tree. Beside a single east bank the strip keeps its width and steps west of
+# the bank's pin strip, so that it does not narrow where the leaf's candidates come in.
+set sort_area [expr {[region_area pm_sort] * $region_density / 0.25}]
 set regfile_west [expr {$column_llx + $pin_halo}]
+set step_east $column_urx
+set step_top $pe_top
+if {[llength $east_flank] == 1} {
+  set bank_box [$east_bank getBBox]
+  set step_east [expr {$east_x - $pin_halo}]
+  set step_top [expr {min($core_ury, [ord::dbu_to_microns [$bank_box yMax]] + 2.0)}]
+}
+proc sort_boxes {width} {
+  set boxes {}
+  if {$::step_top > $::pe_top} {
+    lappend boxes [list [expr {$::step_east - $width}] $::pe_top $::step_east $::step_top]
+  }
+  lappend boxes [list [expr {$::column_urx - $width}] $::step_top $::column_urx $::core_ury]
+  return $boxes
+}
+proc boxes_area {boxes} {
+  set area 0.0
+  foreach box $boxes {
+    set area [expr {$area + [free_area {*}$box]}]
+  }
+  return $area
+}
+set sort_width $site_width
+while {$sort_width < $column_width && [boxes_area [sort_boxes $sort_width]] < $sort_area} {
+  set sort_width [expr {$sort_width + $site_width}]
+}
+set regfile_boxes {}
+foreach box [sort_boxes $sort_width] {
+  lassign $box x1 y1 x2 y2
+  lappend regfile_boxes [list $regfile_west $y1 $x1 $y2]
+}
 make_region processing [list [list $column_llx $core_lly $column_urx $pe_top]] {scl_pe_array scl_leaf}
-make_region regfile [list [list $regfile_west $pe_top $sort_west $core_ury]] scl_regfile
-make_region sort [list [list $sort_west $pe_top $column_urx $core_ury]] pm_sort
-puts [format "register file region holds %.0f um2 for %.0f um2 of cells" \
-  [free_area $regfile_west $pe_top $sort_west $core_ury] [insts_area [concat {*}[lmap path [unit_paths scl_regfile] {insts_under $path}]]]]
+make_region regfile $regfile_boxes scl_regfile
+make_region sort [sort_boxes $sort_width] pm_sort
+puts [format "sort strip %.2f um wide; register file region holds %.0f um2 for %.0f um2 of cells" $sort_width \
+  [boxes_area $regfile_boxes] [insts_area [concat {*}[lmap path [unit_paths scl_regfile] {insts_under $path}]]]]
 
 write_stage $build_dir/2_floorplan.odb
