@@ -1,4 +1,5 @@
-# The project's own checks beside signoff: scan shift, reset, survivor loop and the final layout targets
+# The project's own checks beside signoff: scan shift, reset, survivor loop, the final layout targets and the
+# clock trees
 
 FLOW_BUILD ?= build/flow
 CHECKS_BUILD ?= build/checks
@@ -7,7 +8,7 @@ PIN ?=
 CHECK_NETLIST := $(FLOW_BUILD)/views/pscch_dec.v
 CHECK_CHAINS := $(FLOW_BUILD)/6_stitch.chains.tsv
 
-.PHONY: scan-sim reset-sim survivor-loop check-final project-checks
+.PHONY: scan-sim reset-sim survivor-loop check-final check-clocks project-checks
 
 scan-sim: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	$(PIN) tclsh scripts/scan_shift_sim.tcl $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS_BUILD)/scan_sim
@@ -22,13 +23,21 @@ survivor-loop:
 check-final: $(FLOW_BUILD)/9_final.odb
 	CHECK_OUT=$(CHECKS_BUILD)/final $(PIN) openroad -no_init -no_splash -exit scripts/check_final.tcl
 
+# Clock arrival over every register and SRAM, and the crossings between clk and cfg_clk, one session a corner
+check-clocks: $(FLOW_BUILD)/9_final.odb
+	@status=0; \
+	for corner in SS FF; do \
+	  FLOW_BUILD=$(FLOW_BUILD) CORNER=$$corner $(PIN) openroad -no_init -no_splash -exit scripts/check_clocks.tcl || status=1; \
+	done; \
+	exit $$status
+
 # Every check line counts. A target that fails without a FAIL line, or prints no check at all, counts as one
 # failure.
 project-checks:
 	@mkdir -p $(CHECKS_BUILD); \
 	passed=0; \
 	failed=0; \
-	for target in scan-sim reset-sim survivor-loop check-final; do \
+	for target in scan-sim reset-sim survivor-loop check-final check-clocks; do \
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory $$target 2>&1 | tee $(CHECKS_BUILD)/$$target.log; \
 	  status=$${PIPESTATUS[0]}; \
