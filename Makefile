@@ -24,7 +24,8 @@ OPENROAD := openroad -no_init -no_splash -exit
 # constraints, RTL, the previous stage's outputs) and the settings that the stage reads. The stamp is rewritten
 # only when that content changes, so a fresh checkout, or a build folder restored with its dates, redoes no stage
 # whose inputs are unchanged, and a changed input redoes its stage and each later stage whose inputs then
-# change. Each make writes its sum to a file of its own first, so that makes running side by side (as in CI)
+# change. The thread count is not stamped: a make with another NUM_THREADS (the default is 8) keeps the
+# stages built, although a stage built again on another count may come out different. Each make writes its sum to a file of its own first, so that makes running side by side (as in CI)
 # do not mix their sums. The installed tools and kit are not stamped.
 STAMPS := $(BUILD)/stamps
 .PHONY: FORCE
@@ -69,7 +70,7 @@ $(STAMPS)/4_scan.md5: $(BUILD)/3_pdn.odb flow/scan.tcl $(COMMON)
 $(BUILD)/4_scan.odb: $(STAMPS)/4_scan.md5
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/4_scan.log
 
-SETTINGS_5_place = PLACE_DENSITY=$(PLACE_DENSITY) NUM_THREADS=$(NUM_THREADS)
+SETTINGS_5_place = PLACE_DENSITY=$(PLACE_DENSITY)
 $(STAMPS)/5_place.md5: $(BUILD)/4_scan.odb $(BUILD)/1_synth.hierarchy.tsv flow/place.tcl constraints/func.sdc $(COMMON)
 $(BUILD)/5_place.odb: $(STAMPS)/5_place.md5
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log

@@ -19,13 +19,8 @@ openroad_stage = mkdir -p $(FLOW_BUILD)/logs && \
   (tail -30 $(FLOW_BUILD)/logs/$(2).log; exit 1)
 
 # Stamps (see the Makefile): inputs and settings of each stage
-SETTINGS_6_stitch = NUM_THREADS=$(NUM_THREADS)
-SETTINGS_7_cts = NUM_THREADS=$(NUM_THREADS)
-SETTINGS_8_grt = NUM_THREADS=$(NUM_THREADS)
-SETTINGS_8_route = NUM_THREADS=$(NUM_THREADS) ROUTE_LAST_ROUND=$(ROUTE_LAST_ROUND)
-SETTINGS_8_extract = NUM_THREADS=$(NUM_THREADS)
-SETTINGS_8_eco = NUM_THREADS=$(NUM_THREADS) ECO_REPAIR=$(ECO_REPAIR)
-SETTINGS_9_final = NUM_THREADS=$(NUM_THREADS)
+SETTINGS_8_route = ROUTE_LAST_ROUND=$(ROUTE_LAST_ROUND)
+SETTINGS_8_eco = ECO_REPAIR=$(ECO_REPAIR)
 $(STAMPS)/6_stitch.md5: $(FLOW_BUILD)/5_place.odb flow/stitch.tcl $(FLOW_COMMON)
 $(STAMPS)/7_cts.md5: $(FLOW_BUILD)/6_stitch.odb flow/cts.tcl $(FLOW_COMMON)
 $(STAMPS)/8_grt.md5: $(FLOW_BUILD)/7_cts.odb flow/route.tcl $(FLOW_COMMON)
