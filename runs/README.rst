@@ -38,9 +38,16 @@ run                             stage reached   LIST_SIZE  cells     WNS clk    
 2026-12-24-swap-eco             detailed route  4          63,968    -87.8 ps   +238.9 ps    -4.02 ns  -7.2 ps   0         587     --
 2026-12-24-swap-eco             ECO             4          63,968    +2.6 ps    +238.9 ps    0 ns      +2.1 ps   0         587     --
 2026-12-24-swap-eco             sign-off run    4          63,968    +2.6 ps    --           0 ns      +2.5 ps   0         22,722  51.7%
+2026-12-24-closure              placement       4          --        +0.3 ps    +449.2 ps    0 ns      not run   --        --      --
+2026-12-24-closure              clock tree      4          --        -3.2 ps    +260.7 ps    -0.03 ns  +2.3 ps   --        --      --
+2026-12-24-closure              global route    4          --        +17.4 ps   +262.3 ps    0 ns      +15.0 ps  0         --      --
+2026-12-24-closure              detailed route  4          --        --         --           --        --        0         13      --
+2026-12-24-closure              ECO             4          64,585    +3.3 ps    +304.1 ps    0 ns      -1.2 ps   0         13      --
+2026-12-24-closure              sign-off run    4          64,585    +3.3 ps    --           0 ns      +2.3 ps   0         0       51.8%
 ==============================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
 
 The sign-off runs' DRC figures count the deck's markers beyond a stock block's; the router left 24,684 in the
-first and 587 in the second.
+first, 587 in the second and 13 in the release run (2026-12-24-closure). The ECO row's hold is the ECO
+session's own reading; the sign-off run read +2.3 ps.
 The cell counts of the synthesis runs are per module before flattening, and the placement's
 counts exclude taps and macros.
