@@ -93,11 +93,13 @@ Stage stamps
 ------------
 
 Each stage now depends on a stamp of the MD5 sums of its input files and the settings it reads; the stamp
-is rewritten only when that content changes. In a clone of aa2bbc7's tree: ``make scan`` from empty, then
+is rewritten only when that content changes. In a clone with the stamped makefiles (as committed in 3220a33
+but for the temporary file name of the sum): ``make scan`` from empty, then
 ``make scan`` again (0.4 s, no stage run), then ``touch`` on every script (no stage run), then a comment
 added to flow/pdn.tcl (pdn ran again; its database came out byte for byte the same, so the scan stage did
 not). CI's placed-design checks no longer ask ``make --question`` (which runs every stamp and always answers
-"out of date"); they start after ``make place`` has passed.
+"out of date"); they start after ``make place`` has passed. After d36defc took the thread count out of the
+stamps, ``make scan NUM_THREADS=3`` and then ``make scan NUM_THREADS=8`` in the same clone ran no stage.
 
 Hand-off views and their read-back
 ----------------------------------
@@ -217,3 +219,23 @@ again in the release build folder while the project checks ran (it was stopped a
 final database, the views and the sign-off run's outputs were written before and were not touched; the scan
 shift simulation read the chains file before it was rewritten. The stamps no longer hold the thread count
 (d36defc). The layout picture was drawn from the release's final shapes file directly.
+
+
+CI time
+-------
+
+``scripts/ci.sh`` now runs the function run (``signoff run --only lock,design,bench,coverage,mutants``) beside
+the flow, and the placed-design checks together once placement is written. Rehearsals from a clean clone
+with an empty HOME (``HOME=/tmp/ci_home CI=true bash .ci/run``):
+
+=====================================  ==========  ================  =================  ============
+tree, threads (function / flow)        .ci/run     flow to placement function run      verdict
+=====================================  ==========  ================  =================  ============
+3903af3, 7 / 8, beside the release     1,290 s     1,221 s           253 s              6 passed
+run's project checks
+d36defc, 7 / 8                         1,200 s     1,133 s           228 s              6 passed
+d36defc with 3 / 12                    1,367 s     1,294 s           373 s              6 passed
+=====================================  ==========  ================  =================  ============
+
+The shares stay at 7 and 8: more threads for the flow made placement slower, not faster. At 1,200 s the
+target of under 20 minutes is not met; placement on eight threads sets the time.

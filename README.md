@@ -98,7 +98,9 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 self-test, checks that the committed case sets are reproduced by their generator, runs
 `signoff run signoff/pscch_dec.toml --only lock,design,bench,coverage,mutants`, takes the flow through placement
 (`make ci-flow`), runs `signoff run --early` on the placed database, and holds the placed design to the
-floorplan targets (`make check-floorplan`). It ends with a line `ci: N passed, N failed`.
+floorplan targets (`make check-floorplan`). It ends with a line `ci: N passed, N failed`. The function run
+and the flow run side by side; a clean rehearsal of d36defc took 1,200 s in `.ci/run`, placement setting the
+time, so the aim of under 20 minutes is not met yet (runs/2026-12-24-closure.rst).
 
 `make signoff` builds everything from a clean checkout: synthesis, floorplan, power grid, scan flops, placement
 (with the scan-enable buffer tree), scan stitching, clock trees, global and detailed routing, parasitic
