@@ -228,14 +228,13 @@ CI time
 the flow, and the placed-design checks together once placement is written. Rehearsals from a clean clone
 with an empty HOME (``HOME=/tmp/ci_home CI=true bash .ci/run``):
 
-=====================================  ==========  ================  =================  ============
-tree, threads (function / flow)        .ci/run     flow to placement function run      verdict
-=====================================  ==========  ================  =================  ============
-3903af3, 7 / 8, beside the release     1,290 s     1,221 s           253 s              6 passed
-run's project checks
-d36defc, 7 / 8                         1,200 s     1,133 s           228 s              6 passed
-d36defc with 3 / 12                    1,367 s     1,294 s           373 s              6 passed
-=====================================  ==========  ================  =================  ============
+=====================================  ==========  ==================  ============  ============
+tree, threads (function / flow)        .ci/run     flow to placement   function run  verdict
+=====================================  ==========  ==================  ============  ============
+3903af3, 7 / 8, beside other runs      1,290 s     1,221 s             253 s         6 passed
+d36defc, 7 / 8                         1,200 s     1,133 s             228 s         6 passed
+d36defc with 3 / 12                    1,367 s     1,294 s             373 s         6 passed
+=====================================  ==========  ==================  ============  ============
 
 The shares stay at 7 and 8: more threads for the flow made placement slower, not faster. At 1,200 s the
 target of under 20 minutes is not met; placement on eight threads sets the time.
