@@ -26,7 +26,8 @@ OPENROAD := openroad -no_init -no_splash -exit
 # whose inputs are unchanged, and a changed input redoes its stage and each later stage whose inputs then
 # change. The thread count is not stamped: a make with another NUM_THREADS (the default is 8) keeps the
 # stages built, although a stage built again on another count may come out different. Each make writes its
-# sum to a file of its own first, so that makes running side by side (as in CI) do not mix their sums. The installed tools and kit are not stamped.
+# sum to a file of its own first, so that makes running side by side (as in CI) do not mix their sums. The
+# installed tools and kit are not stamped.
 STAMPS := $(BUILD)/stamps
 .PHONY: FORCE
 FORCE:
