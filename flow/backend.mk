@@ -11,6 +11,8 @@ STAMPS ?= $(FLOW_BUILD)/stamps
 VIEW_FILES := $(addprefix $(VIEWS)/,pscch_dec.v pscch_dec.lef pscch_dec.func.sdc pscch_dec.shift.sdc \
   pscch_dec_SS.lib pscch_dec_FF.lib pscch_dec_SS.ports.tsv pscch_dec_FF.ports.tsv)
 ROUTE_LAST_ROUND ?=
+# Last round of the routing ECO's detailed route (flow/fix.tcl, default 20)
+FIX_LAST_ROUND ?=
 FLOW_COMMON := flow/setup.tcl flow/util.tcl constraints/func.sdc
 
 # openroad_stage(script, log name, extra environment)
@@ -20,13 +22,16 @@ openroad_stage = mkdir -p $(FLOW_BUILD)/logs && \
 
 # Stamps (see the Makefile): inputs and settings of each stage
 SETTINGS_8_route = ROUTE_LAST_ROUND=$(ROUTE_LAST_ROUND)
+SETTINGS_8_fix = FIX_LAST_ROUND=$(FIX_LAST_ROUND)
 SETTINGS_8_eco = ECO_REPAIR=$(ECO_REPAIR)
 $(STAMPS)/6_stitch.md5: $(FLOW_BUILD)/5_place.odb flow/stitch.tcl $(FLOW_COMMON)
 $(STAMPS)/7_cts.md5: $(FLOW_BUILD)/6_stitch.odb flow/cts.tcl $(FLOW_COMMON)
 $(STAMPS)/8_grt.md5: $(FLOW_BUILD)/7_cts.odb flow/route.tcl $(FLOW_COMMON)
 $(STAMPS)/8_route.md5: $(FLOW_BUILD)/8_grt.odb flow/route.tcl $(FLOW_COMMON)
-$(STAMPS)/8_extract.md5: $(FLOW_BUILD)/8_route.odb flow/eco.tcl $(FLOW_COMMON)
-$(STAMPS)/8_eco.md5: $(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_eco.spef flow/eco.tcl $(FLOW_COMMON)
+$(STAMPS)/8_route_extract.md5: $(FLOW_BUILD)/8_route.odb flow/extract.tcl flow/eco_util.tcl $(FLOW_COMMON)
+$(STAMPS)/8_fix.md5: $(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route.spef flow/fix.tcl flow/eco_util.tcl $(FLOW_COMMON)
+$(STAMPS)/8_fix_extract.md5: $(FLOW_BUILD)/8_fix.odb flow/extract.tcl flow/eco_util.tcl $(FLOW_COMMON)
+$(STAMPS)/8_eco.md5: $(FLOW_BUILD)/8_fix.odb $(FLOW_BUILD)/8_fix.spef flow/eco.tcl flow/eco_util.tcl $(FLOW_COMMON)
 $(STAMPS)/9_final.md5: $(FLOW_BUILD)/8_eco.odb $(FLOW_BUILD)/1_synth.hierarchy.tsv flow/final.tcl $(FLOW_COMMON)
 $(STAMPS)/views_files.md5: $(FLOW_BUILD)/9_final.odb flow/views.tcl $(FLOW_COMMON)
 $(STAMPS)/views_shift.md5: $(FLOW_BUILD)/9_final.odb flow/views.tcl constraints/shift.sdc $(FLOW_COMMON)
@@ -47,9 +52,16 @@ $(FLOW_BUILD)/8_grt.odb: $(STAMPS)/8_grt.md5
 $(FLOW_BUILD)/8_route.odb: $(STAMPS)/8_route.md5
 	$(call openroad_stage,flow/route.tcl,8_route,ROUTE_STAGE=detail)
 
-# Parasitics of the routed database, extracted in a session that writes no database
-$(FLOW_BUILD)/8_eco.spef: $(STAMPS)/8_extract.md5
-	$(call openroad_stage,flow/eco.tcl,8_extract,ECO_STEP=extract)
+# Parasitics of a routed database, extracted in a session that writes no database
+$(FLOW_BUILD)/8_route.spef: $(STAMPS)/8_route_extract.md5
+	$(call openroad_stage,flow/extract.tcl,8_route_extract,EXTRACT_STAGE=8_route)
+
+# Routing ECO: slew buffers judged on the extracted first route, and a second detailed route
+$(FLOW_BUILD)/8_fix.odb: $(STAMPS)/8_fix.md5
+	$(call openroad_stage,flow/fix.tcl,8_fix,FIX_LAST_ROUND=$(FIX_LAST_ROUND))
+
+$(FLOW_BUILD)/8_fix.spef: $(STAMPS)/8_fix_extract.md5
+	$(call openroad_stage,flow/extract.tcl,8_fix_extract,EXTRACT_STAGE=8_fix)
 
 # Timing ECO on the routed database (passes it unchanged when nothing is violated)
 $(FLOW_BUILD)/8_eco.odb: $(STAMPS)/8_eco.md5
@@ -128,11 +140,12 @@ check-views-bad: $(VIEW_FILES)
 check-views-part:
 	@$(call check_views_part,$(TOOL),$(PART))
 
-.PHONY: stitch cts global-route route eco final views
+.PHONY: stitch cts global-route route fix eco final views
 stitch: $(FLOW_BUILD)/6_stitch.odb
 cts: $(FLOW_BUILD)/7_cts.odb
 global-route: $(FLOW_BUILD)/8_grt.odb
 route: $(FLOW_BUILD)/8_route.odb
+fix: $(FLOW_BUILD)/8_fix.odb
 eco: $(FLOW_BUILD)/8_eco.odb
 final: $(FLOW_BUILD)/9_final.gds
 views: $(VIEW_FILES) $(VIEWS)/pscch_dec.spef $(VIEWS)/pscch_dec.gds $(VIEWS)/check_views.ok \

@@ -1,17 +1,19 @@
 # Timing ECO on the routed database: parasitics extracted from the wires, then only threshold-voltage swaps,
-# which keep every cell's outline and pins, so that no wire changes. OpenROAD's detailed router routes every
-# net again from the guides on each call (an incremental try on 40c70c3 assigned tracks to all nets again and
-# read 854,297 markers at 30% of its first round, runs/2026-12-23-second-route.rst), and a second route costs
-# as much as the first. Setup takes faster twins (LVT and RVT to SLVT) on the failing paths, hold takes
+# which keep every cell's outline and pins, so that no wire changes. A new session's detailed_route routes
+# every net again from the guides (runs/2026-12-23-second-route.rst), so a timing ECO that needs wires
+# would cost a whole route. Setup takes faster twins (LVT and RVT to SLVT) on the failing paths, hold takes
 # slower twins on short paths where setup has room, and slow clock leaf drivers and the drivers of pins near
 # the slew limit take their SLVT twin. What needs new buffers or sizes (the rest of hold and slew) stays
-# reported; global-route repair keeps margins for it. With no violation, the routed database passes unchanged.
+# reported; global-route repair and the routing ECO (flow/fix.tcl) keep margins for it. With no violation,
+# the routed database passes unchanged.
 
 source flow/util.tcl
+source flow/eco_util.tcl
 
-set in_odb $build_dir/8_route.odb
+set in_odb $build_dir/8_fix.odb
 set out_odb $build_dir/8_eco.odb
-set spef $build_dir/8_eco.spef
+# Parasitics of the routing ECO's database, extracted in a session of its own (flow/extract.tcl)
+set spef $build_dir/8_fix.spef
 
 load_stage $in_odb
 set block [ord::get_db_block]
@@ -20,42 +22,7 @@ read_constraints func
 set_estimate_rc
 set_dont_use $::dont_use_cells
 set_routing
-
-# Yosys reads no netlist in which a net and a cell share a name (the clock tree stage gave an SRAM clock leaf
-# buffer and its output net one name), so such nets take a suffix
-proc rename_clashing_nets {} {
-  set renamed 0
-  foreach net [$::block getNets] {
-    set name [$net getName]
-    if {[$::block findInst $name] eq "NULL"} continue
-    set new_name ${name}_net
-    if {[$::block findNet $new_name] ne "NULL"} {
-      error "net $name shares its name with a cell, and $new_name is taken"
-    }
-    $net rename $new_name
-    if {[$net getName] ne $new_name} {
-      error "net $name shares its name with a cell and could not be renamed"
-    }
-    incr renamed
-  }
-  puts "nets renamed apart from cells: $renamed"
-}
-
 rename_clashing_nets
-
-# Parasitics of the routed wires, extracted with the platform's rules in a session of its own
-# (ECO_STEP=extract), which writes no database: extract_parasitics drops the router's patch wires, and a
-# database written after it read 33,547 markers in the sign-off routing check where the routed one read 587.
-if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  file delete $spef
-  write_spef $spef
-  if {![file exists $spef]} {
-    error "no parasitics extracted"
-  }
-  exit
-}
 
 # Nets that the swaps change are estimated from placement, so the placement estimate is set first and the
 # extracted parasitics then replace it on every routed net. After each batch of swaps this is done again
@@ -79,18 +46,6 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
   puts "ECO_REPAIR=0: the routed database passes unchanged"
   write_stage $out_odb
   exit
-}
-
-# Twins of a cell in the other threshold voltages; every pin shape and the outline are the same in the kit's
-# LEF views of the three flavours, which differ only in the implant layers
-proc vt_twin {master vt} {
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem]} {
-    return NULL
-  }
-  return [[ord::get_db] findMaster $stem$vt]
-}
-proc vt_of {master} {
-  return [expr {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt] ? $vt : ""}]
 }
 
 proc snapshot_insts {} {

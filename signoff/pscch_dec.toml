@@ -4,8 +4,9 @@ design = "design.json"
 # The two clocks share one source and cfg_clk edges fall on clk edges.
 related_clocks = [["clk", "cfg_clk"]]
 
-# The layout checks read the final database and GDS of the flow's build folder. While working, -D odb_stage=8_route
-# or 8_eco judges an earlier stage's database (the routing check alone), and -D flow_build=FOLDER another build.
+# The layout checks read the final database and GDS of the flow's build folder. While working, -D odb_stage=8_route,
+# 8_fix or 8_eco judges an earlier stage's database (the routing check alone), and -D flow_build=FOLDER another
+# build.
 [vars]
 flow_build = "build/flow"
 odb_stage = "9_final"
