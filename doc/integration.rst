@@ -7,21 +7,21 @@ here is for one instance. The block is a 270.0 x 135.0 um rectangle, long east t
 inside (three 256x128 and three 64x256 at a list size of four). It runs at 900 MHz at the SS corner (0.63 V,
 100 C) with a 450 MHz configuration clock from the same source.
 
-Release 1.0 (commit 3903af3) is not signed off: its ``make signoff`` run ended SIGNOFF FAIL with routing (13
-router markers on M2, one of them a short), LVS (that short) and the electrical check (20 pins over the slew
-limit at FF) open, and the DRC check failed only on a stale pending row (0 markers beyond a stock block's).
-The GDS therefore serves floorplanning and not a tape-out yet.
+Release 1.1 (commit c6558ba) is signed off: its ``make signoff`` run ended SIGNOFF PASS with every applicable
+check passed. Release 1.0 (3903af3) was not signed off (routing, LVS and the slew limit were open).
 
-The figures below come from that run (runs/2026-12-24-closure.rst) and from ``make project-checks`` on its
-final database; each table names its run in the last column. Slack, power and IR figures rest on the SRAMs'
-typical-only views and are estimates (see Estimates and open figures).
+The figures below come from the release 1.1 run (runs/2026-12-25-routing-eco.rst) and from ``make
+project-checks`` on its final database, unless a row names the release 1.0 run (runs/2026-12-24-closure.rst),
+whose figures the routing ECO may have moved by a few picoseconds; each table names its run in the last column.
+Slack, power and IR figures rest on the SRAMs' typical-only views and are estimates (see Estimates and open
+figures).
 
 ===========  ==============================================  ========================
 figure       value                                           run
 ===========  ==============================================  ========================
-die          270.0 x 135.0 um (36,450 um2), core 35,580 um2   release run, 3903af3
-utilization  51.8%                                           release run, 3903af3
-cells        64,585 placed (57,540 synthesized)              release run, 3903af3
+die          270.0 x 135.0 um (36,450 um2), core 35,580 um2   release 1.0, 3903af3
+utilization  51.8%                                           release 1.0, 3903af3
+cells        64,585 placed (57,540 synthesized)              release 1.0, 3903af3
 ===========  ==============================================  ========================
 
 Clocks
@@ -140,9 +140,9 @@ is the time left to the SoC from the pin to its capturing register. In functiona
 ======================  =================================================  =======================
 figure                  value                                              run
 ======================  =================================================  =======================
-setup, functional mode  SS +3.3 ps, TT +224.9 ps, FF +281.9 ps             release run, 3903af3
-setup, shift mode       SS +4.36 ns, TT +4.56 ns, FF +4.63 ns              release run, 3903af3
-hold, both modes        SS +3.4 ps, TT +3.3 ps, FF +2.3 ps                 release run, 3903af3
+setup, functional mode  SS +4.3 ps, TT +224.5 ps, FF +283.0 ps             release 1.1, c6558ba
+setup, shift mode       SS +4.36 ns, TT +4.56 ns, FF +4.63 ns              release 1.1, c6558ba
+hold, both modes        SS +3.7 ps, TT +3.6 ps, FF +2.6 ps                 release 1.1, c6558ba
 two instances, SS       worst port slack +92.2 ps setup, +11.0 ps hold     views read-back, release
 two instances, FF       worst port slack +270.9 ps setup, +2.9 ps hold     views read-back, release
 ======================  =================================================  =======================
@@ -216,12 +216,12 @@ the SoC may drop its vias on either layer.
 =============================  ======================================  ===========================
 figure                         value                                   run
 =============================  ======================================  ===========================
-power at the workload, TT      47.0 mW, 36.4 mW of it in the macros    release run, 3903af3
-                               (estimate)
+power at the workload, TT      47.0 mW (estimate); the macros' share  release 1.1, c6558ba
+                               read 36.4 mW in the release 1.0 run
 two instances at the workload  94.0 mW (estimate)                      from the row above
-static IR drop, ``VDD``        1.45% (10.1 mV) (estimate)              release run, 3903af3
-static IR drop, ``VSS``        1.33% (9.3 mV) (estimate)               release run, 3903af3
-supply pin shapes              13 per rail on M9                       release run, 3903af3
+static IR drop, ``VDD``        1.45% (10.1 mV) (estimate)              release 1.1, c6558ba
+static IR drop, ``VSS``        1.33% (9.3 mV) (estimate)               release 1.1, c6558ba
+supply pin shapes              13 per rail on M9                       release 1.0, 3903af3
 =============================  ======================================  ===========================
 
 The workload is the bench's sustained three-pass run, one candidate per 9,600 cycles. The macros' share rests on

@@ -44,10 +44,15 @@ run                             stage reached   LIST_SIZE  cells     WNS clk    
 2026-12-24-closure              detailed route  4          --        --         --           --        --        0         13      --
 2026-12-24-closure              ECO             4          64,585    +3.3 ps    +304.1 ps    0 ns      -1.2 ps   0         13      --
 2026-12-24-closure              sign-off run    4          64,585    +3.3 ps    --           0 ns      +2.3 ps   0         0       51.8%
+2026-12-25-routing-eco          detailed route  4          --        --         --           --        --        0         13      --
+2026-12-25-routing-eco          routing ECO     4          --        --         --           --        --        0         0       --
+2026-12-25-routing-eco          ECO             4          --        +4.3 ps    +306.6 ps    0 ns      -1.1 ps   0         0       --
+2026-12-25-routing-eco          sign-off run    4          --        +4.3 ps    --           0 ns      +2.6 ps   0         0       --
 ==============================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
 
 The sign-off runs' DRC figures count the deck's markers beyond a stock block's; the router left 24,684 in the
-first, 587 in the second and 13 in the release run (2026-12-24-closure). The ECO row's hold is the ECO
+first, 587 in the second, 13 in the release 1.0 run (2026-12-24-closure) and 0 after the routing ECO of
+the release 1.1 run (2026-12-25-routing-eco). The ECO row's hold is the ECO
 session's own reading; the sign-off run read +2.3 ps.
 The cell counts of the synthesis runs are per module before flattening, and the placement's
 counts exclude taps and macros.

@@ -1,16 +1,16 @@
 name,figure,value
 pscch_dec,bench_candidate_cycles,8419
 pscch_dec,bench_pass_cycles,2919
-pscch_dec,cell_area_um2,9441.57
+pscch_dec,cell_area_um2,9442.59
 pscch_dec,core_area_um2,35579.9
 pscch_dec,die_area_um2,36450
 pscch_dec,die_aspect,2
 pscch_dec,excepted_endpoints,0
 pscch_dec,exceptions,2
-pscch_dec,hold_slack_ns,0.002269
+pscch_dec,hold_slack_ns,0.002633
 pscch_dec,period_ns,1.111
 pscch_dec,power_mw,46.9952
-pscch_dec,setup_slack_ns,0.003341
+pscch_dec,setup_slack_ns,0.004253
 pscch_dec,synth_cells,57540
 pscch_dec,timed_endpoints,40738
 pscch_dec,wire_length_um,499568
