@@ -106,3 +106,8 @@ electrical pass; drc passes (the deck's 76 of 378 windows, 38,788 markers in the
 break too, not judged); power 47.0 mW (46.995) at the workload at TT; IR VDD 1.45% (10.1 mV), VSS 1.33%
 (9.3 mV); die 36,450 um2, aspect 2.0; wire 499,568 um. Slack, power and IR rest on the SRAMs' typical-only
 views and are estimates. The stage times come from the log files' dates.
+
+``make project-checks`` (second make): 17 passed, 0 failed; utilization 51.5%; SLVT 1,062 of 64,592 cells
+(1.6%); clk mean insertion 343.1 ps, skew 109.6 ps at SS (206.1 ps, 68.6 ps at FF); cfg_clk 361.0 ps, 43.3
+ps at SS (215.9 ps, 27.4 ps at FF); crossing worst slacks +37.2 ps setup (cfg_clk to clk, SS) and +11.0 ps
+hold (clk to cfg_clk, FF). ``make signoff`` exited 0.

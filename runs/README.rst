@@ -47,7 +47,7 @@ run                             stage reached   LIST_SIZE  cells     WNS clk    
 2026-12-25-routing-eco          detailed route  4          --        --         --           --        --        0         13      --
 2026-12-25-routing-eco          routing ECO     4          --        --         --           --        --        0         0       --
 2026-12-25-routing-eco          ECO             4          --        +4.3 ps    +306.6 ps    0 ns      -1.1 ps   0         0       --
-2026-12-25-routing-eco          sign-off run    4          --        +4.3 ps    --           0 ns      +2.6 ps   0         0       --
+2026-12-25-routing-eco          sign-off run    4          64,592    +4.3 ps    --           0 ns      +2.6 ps   0         0       51.5%
 ==============================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
 
 The sign-off runs' DRC figures count the deck's markers beyond a stock block's; the router left 24,684 in the

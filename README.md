@@ -1,7 +1,8 @@
 # pscch_dec
 
 **Release 1.1 (commit c6558ba) is signed off: SIGNOFF PASS.** Its `make signoff` run (runs/2026-12-25-routing-eco.rst)
-passed every applicable check of the sign-off command, and signoff/pending is empty.
+passed every applicable check of the sign-off command, `make project-checks` passed (17 of 17), and
+signoff/pending is empty.
 
 `pscch_dec` is the PSCCH decoder of an NR V2X sidelink modem: a successive-cancellation list polar decoder with
 decision-directed channel re-estimation, built as one flat ASAP7 block for 900 MHz at the SS corner. Resource
@@ -32,15 +33,15 @@ Slack, power and IR figures rest on the SRAMs' typical-only views and are estima
 | target | required | measured | run, commit |
 |---|---|---|---|
 | list size | 4 to 8, nearest 50,000 cells | 4 (108,010 / 89,984 / 72,863 cells at 8 / 6 / 4 on the first RTL) | runs/2026-12-22-first-synthesis.rst, f811fe8 |
-| cells | about 50,000 | 57,540 synthesized (signoff `size`: 53,595 without buffers and ties), 64,585 placed after clock tree, repair and routing | release run, 3903af3 |
+| cells | about 50,000 | 57,540 synthesized, 64,592 placed after clock tree, repair, routing ECO and routing | release run, c6558ba |
 | SRAM macros | eight | six (two upper-stage banks at four paths) | runs/2026-12-22-first-synthesis.rst |
 | outline | 270 x 135 um (36,450 um2), aspect 1.99 to 2.01 | 270.0 x 135.0 um, 36,450 um2, aspect 2.0 | release run, c6558ba |
-| utilization | 52% | 51.8% (signoff figure), 51.5% (`check-final`, fill, decap and taps left out) | release run, 3903af3 |
+| utilization | 52% | 51.5% (`check-final`, fill, decap and taps left out) | release run, c6558ba |
 | setup at SS | WNS >= 0 | +4.3 ps in func, TT +224.5 ps, FF +283.0 ps; shift +4.36 ns | release run, c6558ba |
 | hold at SS and FF | WNS >= 0 | SS +3.7 ps, TT +3.6 ps, FF +2.6 ps; the same in shift | release run, c6558ba |
 | global-route overflow | none | 0 | release run, c6558ba |
 | register file read through PE to write | positive slack | +4.5 ps at SS, extracted | `make project-checks`, release run |
-| SLVT share | at most 28% of cells | 1.7% (1,066 of 64,585) | `make project-checks`, release run |
+| SLVT share | at most 28% of cells | 1.6% (1,062 of 64,592) | `make project-checks`, release run, c6558ba |
 | longest pass | 3,200 cycles | 2,919 (`bench_pass_cycles`) | release run, c6558ba |
 | three-pass candidate | 9,600 cycles | 8,419 (`bench_candidate_cycles`) | release run, c6558ba |
 | survivor loop | 8 cycles per information bit | 7 over 8,184 information bits | `make project-checks`, release run |
@@ -55,7 +56,7 @@ Slack, power and IR figures rest on the SRAMs' typical-only views and are estima
 | LVS | clean | pass: no short, no open, every database wire in the GDS | release run, c6558ba |
 | clock-pin slew at TT | 60 ps | 43.1 ps, 0 of 9,577 pins over | release run, 3903af3 |
 | port register skew | signoff limits | clk 33.2 ps of 55.6 ps, cfg_clk 14.2 ps of 111.1 ps (SS) | release run, 3903af3 |
-| clock insertion delay and skew, all registers | reported | clk mean 343.3 ps, skew 109.3 ps at SS (206.2 ps, 67.9 ps at FF); cfg_clk mean 360.2 ps, skew 42.8 ps at SS (215.2 ps, 27.3 ps at FF); cfg_clk's mean 16.9 ps (SS) and 9.1 ps (FF) above clk's; crossings see launch minus capture from -58.2 to +96.6 ps at SS, worst slack +30.7 ps setup, +10.0 ps hold | `make check-clocks`, release run |
+| clock insertion delay and skew, all registers | reported | clk mean 343.1 ps, skew 109.6 ps at SS (206.1 ps, 68.6 ps at FF); cfg_clk mean 361.0 ps, skew 43.3 ps at SS (215.9 ps, 27.4 ps at FF); cfg_clk's mean 9.8 ps above clk's at FF; crossings see launch minus capture from -58.5 to +97.7 ps at SS, worst slack +37.2 ps setup (SS), +11.0 ps hold (FF) | `make check-clocks`, release run, c6558ba |
 | electrical | kit limits | pass: no pin over the 320 ps slew limit at SS, TT or FF (290.5 ps worst in the timing ECO's session) | release run, c6558ba |
 | scan shift, four-state reset | pass | 8 chains of 1,196 to 1,197 flops, 86,235 checks, 0 errors; no unknown control output after reset | `make project-checks`, release run |
 | hand-off views | load and agree | 20 read-back check lines pass; Liberty port slacks differ from the block's own by more than 5 ps (cause not found) | release run, 3903af3 |
