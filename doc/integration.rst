@@ -20,8 +20,8 @@ figures).
 figure       value                                           run
 ===========  ==============================================  ========================
 die          270.0 x 135.0 um (36,450 um2), core 35,580 um2   release 1.0, 3903af3
-utilization  51.8%                                           release 1.0, 3903af3
-cells        64,585 placed (57,540 synthesized)              release 1.0, 3903af3
+utilization  51.5% (fill, decap and taps left out)            release 1.1, c6558ba
+cells        64,592 placed (57,540 synthesized)              release 1.1, c6558ba
 ===========  ==============================================  ========================
 
 Clocks
@@ -143,8 +143,8 @@ figure                  value                                              run
 setup, functional mode  SS +4.3 ps, TT +224.5 ps, FF +283.0 ps             release 1.1, c6558ba
 setup, shift mode       SS +4.36 ns, TT +4.56 ns, FF +4.63 ns              release 1.1, c6558ba
 hold, both modes        SS +3.7 ps, TT +3.6 ps, FF +2.6 ps                 release 1.1, c6558ba
-two instances, SS       worst port slack +92.2 ps setup, +11.0 ps hold     views read-back, release
-two instances, FF       worst port slack +270.9 ps setup, +2.9 ps hold     views read-back, release
+two instances, SS       worst port slack +92.2 ps setup, +11.0 ps hold     views read-back, 1.0
+two instances, FF       worst port slack +270.9 ps setup, +2.9 ps hold     views read-back, 1.0
 ======================  =================================================  =======================
 
 Pins and layers
@@ -216,8 +216,8 @@ the SoC may drop its vias on either layer.
 =============================  ======================================  ===========================
 figure                         value                                   run
 =============================  ======================================  ===========================
-power at the workload, TT      47.0 mW (estimate); the macros' share  release 1.1, c6558ba
-                               read 36.4 mW in the release 1.0 run
+power at the workload, TT      47.0 mW (estimate); macros 36.4 mW      release 1.1, c6558ba
+                               in the release 1.0 run
 two instances at the workload  94.0 mW (estimate)                      from the row above
 static IR drop, ``VDD``        1.45% (10.1 mV) (estimate)              release 1.1, c6558ba
 static IR drop, ``VSS``        1.33% (9.3 mV) (estimate)               release 1.1, c6558ba

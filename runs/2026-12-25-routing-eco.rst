@@ -1,5 +1,5 @@
 Routing ECO: slew buffers on the extracted route and a second detailed route
-==========================================================================
+============================================================================
 
 The release run of 3903af3 (runs/2026-12-24-closure.rst) left three classes open: routing (13 router
 markers, all M2 in the register file's region), lvs (one short among them) and electrical (20 pins over the
@@ -29,7 +29,7 @@ high-fanout nets (41 to 52 sinks), each driven by a placement repair buffer at x
 beyond the east end of sinks that reach west to x = 177 to 205 um.
 
 A new session's detailed route starts again from the guides
--------------------------------------------------------------
+-----------------------------------------------------------
 
 A trial on the release's routed database removed the wires of the five nets in the router's 13 markers and
 ran ``global_route -start_incremental`` / ``-end_incremental`` and ``detailed_route``: track assignment took
@@ -56,8 +56,8 @@ The routing ECO stage
 
 On the release's route, step 2 read 204 pins over 290 ps (54 over 320 ps) before any swap; the drivers of
 16 of their nets took their SLVT twin for the judgement, after which 4 nets stayed over 290 ps, and 7
-buffers went on them (net4111, net3338, net4105, net4078), which hold every pin that the release's sign-off check read over 320 ps. The legalizer
-moved them 4.5 um in all.
+buffers went on them (net4111, net3338, net4105, net4078), which hold every pin that the release's sign-off
+check read over 320 ps. The legalizer moved them 4.5 um in all.
 
 The run of 459d431
 ------------------

@@ -53,6 +53,6 @@ run                             stage reached   LIST_SIZE  cells     WNS clk    
 The sign-off runs' DRC figures count the deck's markers beyond a stock block's; the router left 24,684 in the
 first, 587 in the second, 13 in the release 1.0 run (2026-12-24-closure) and 0 after the routing ECO of
 the release 1.1 run (2026-12-25-routing-eco). The ECO row's hold is the ECO
-session's own reading; the sign-off run read +2.3 ps.
+session's own reading; the sign-off runs read +2.3 ps (release 1.0) and +2.6 ps (release 1.1).
 The cell counts of the synthesis runs are per module before flattening, and the placement's
 counts exclude taps and macros.
