@@ -105,6 +105,7 @@ ci:
 
 include flow/backend.mk
 include flow/checks.mk
+include flow/eco.mk
 
 # Everything from a clean checkout to GDS and the views, the sign-off command, then the project's own checks.
 # Both run to the end, and the target fails if either does.

@@ -98,8 +98,10 @@ offset  name           type  reset     fields
 ======  =============  ====  ========  ====================================================================
 0x000   CTRL           RW    0         [0] ENABLE
 0x004   STATUS         RO    0         [0] BUSY, the core is not idle. [1] RESULT, ``res_valid``
-0x008   IRQ_STATUS     W1C   0         [0] FRAME_ERROR, a candidate's beat count differed from B
-0x00C   IRQ_ENABLE     RW    0         [0] FRAME_ERROR
+0x008   IRQ_STATUS     W1C   0         [0] FRAME_ERROR, a candidate's beat count differed from B.
+                                       [1] DECODE_FAIL, a result was taken with ``res_crc_ok`` 0 and
+                                       ``res_passes`` not 0
+0x00C   IRQ_ENABLE     RW    0         [0] FRAME_ERROR. [1] DECODE_FAIL
 0x010   GEOMETRY       pool  see text  [3:0] PRB_COUNT, 1 to 12, reset 12. [9:8] SYMBOL_COUNT, 1 to 3,
                                        reset 3. [19:16] FIRST_SYMBOL, 0 to 13, reset 1.
                                        [25:24] N_SELECT, 0, 1, 2 for N = 128, 256, 512, reset 2
@@ -113,8 +115,9 @@ offset  name           type  reset     fields
 
 A GEOMETRY value is out of range when a count is outside its range, when FIRST_SYMBOL + SYMBOL_COUNT exceeds 14,
 or when N_SELECT is 3. A DECODE value is out of range when MAX_PASSES is 0. Writing 1 to a bit of IRQ_STATUS
-clears it. When a frame error and a clearing write meet in one cycle, the bit stays set. ``irq`` is high while
-IRQ_STATUS AND IRQ_ENABLE is not zero. STATUS.BUSY also covers a finished result that the decoder holds while an
+clears it. When an event and a clearing write of its bit meet in one cycle, the bit stays set. ``irq`` is high
+while IRQ_STATUS AND IRQ_ENABLE is not zero. DECODE_FAIL (from release 1.2) is set at the first ``cfg_clk`` edge
+after the ``clk`` edge that takes a failed result, and ``irq`` follows it in the same cycle when enabled. STATUS.BUSY also covers a finished result that the decoder holds while an
 earlier one waits at ``res_valid``.
 
 Where requests meet
@@ -131,6 +134,19 @@ RE beat at the edge where the registered ``rst_n`` is low    not accepted (``re_
 ``rst_n`` while a result waits                              the result is lost, ``res_valid`` falls
 ``cfg_rst_n`` while a result waits                          the result stays until ``res_ready`` takes it
 frame error event and IRQ_STATUS clear in one cycle         the bit stays set
+failed result taken (``res_crc_ok`` 0, passes not 0)        DECODE_FAIL is set at the first ``cfg_clk`` edge
+                                                            after the edge that takes it, at either phase
+framing error's result taken (``res_passes`` 0)             FRAME_ERROR only, DECODE_FAIL unchanged
+passing result taken (``res_crc_ok`` 1)                     DECODE_FAIL unchanged
+DECODE_FAIL event and its clearing write in one cycle       the bit stays set
+failed result taken with the registered ``cfg_rst_n`` low   lost, nothing is set. The same holds when the
+                                                            next ``cfg_clk`` edge finds the registered reset
+                                                            low
+failed result in the first cycle after ``cfg_rst_n``        recorded when taken at the first ``clk`` edge
+                                                            after the edge where the registered reset rises
+failed result waiting when ``rst_n`` clears ``res_valid``   lost, it is never taken, so nothing is set
+failed result taken, then ``rst_n`` alone                   recorded, since ``rst_n`` clears neither the
+                                                            status nor the stretched event
 result offered while ``res_ready`` is low                   the result holds, the decoder stalls after its
                                                             current candidate
 ==========================================================  =============================================

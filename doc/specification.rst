@@ -35,6 +35,17 @@ whose ``re_tlast`` comes at a count other than B is not decoded: its result has 
 ``res_crc_ok`` = 0 and a zero payload, and the sticky FRAME_ERROR status bit is set, which raises ``irq`` when
 enabled.
 
+Decode failure
+~~~~~~~~~~~~~~
+
+A result that is taken with ``res_crc_ok`` = 0 after one to three passes (``res_passes`` not 0) sets the sticky
+DECODE_FAIL status bit, which raises ``irq`` when enabled, so firmware learns of candidates that failed every
+pass without watching the result port. A framing error's result has ``res_passes`` = 0 and sets FRAME_ERROR
+only, so one bad candidate never raises both bits. DECODE_FAIL was added in release 1.2.
+
+The event is taken on ``clk`` and stretched to two ``clk`` cycles like the frame error, so DECODE_FAIL is set at
+the first ``cfg_clk`` edge after the ``clk`` edge that takes the result, at either phase of the clock pair.
+
 Settings
 ~~~~~~~~
 
@@ -401,6 +412,12 @@ wrapper's ``ICGx1`` left gated registers about 100 ps behind the others. The SRA
 tree builder and hang afterwards on their own leaf buffers, each tapped from the point of the tree that brings
 the pin about 30 ps ahead of the register mean at FF. A chain of buffers at the ``cfg_clk`` root brings its mean
 register arrival to that of ``clk`` at SS, so paths between the clocks see the skew of one tree.
+
+Both status events are recorded only while the configuration domain is out of reset: a result taken at a
+``clk`` edge where the registered ``cfg_rst_n`` is low, or whose first ``cfg_clk`` edge after it finds it low,
+sets nothing. ``rst_n`` alone clears neither the status bits nor the stretched events, so a failed result taken
+before ``rst_n`` falls is still recorded, while a failed result still waiting at ``res_valid`` when ``rst_n``
+clears it is lost and sets nothing.
 
 ``cfg_rst_n`` reaches the core through its registered copy, so the core's own reset is the AND of both
 registered resets, except in ``res_egress``, which only ``rst_n`` resets. The stream source must restart at a
