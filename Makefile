@@ -107,15 +107,18 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/eco.mk
 
-# Everything from a clean checkout to GDS and the views, the sign-off command, then the project's own checks.
-# Both run to the end, and the target fails if either does.
+# Everything from a clean checkout to GDS and the views, the sign-off command, then the project's own checks,
+# for release 1.1 and then for the ECO of release 1.2. Each part runs to the end, and the target fails if any
+# does.
 signoff: views
 	@mkdir -p build/signoff; \
 	signoff run signoff/pscch_dec.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/signoff.out; \
 	verdict=$${PIPESTATUS[0]}; \
 	$(MAKE) --no-print-directory project-checks; \
 	checks=$$?; \
-	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
+	$(MAKE) --no-print-directory eco-signoff; \
+	eco=$$?; \
+	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ] && [ $$eco -eq 0 ]
 
 clean:
-	rm -rf $(BUILD) build/checks build/signoff
+	rm -rf $(BUILD) build/checks build/signoff build/eco

@@ -65,3 +65,45 @@ S5     The plan says in one place that ``ENABLE`` survives  moderate  Only ``cfg
 
 One remark was checked and not taken: the estimator's reciprocal is a constant 1/3 or 1/12, not a division by the
 estimate, so no division by zero exists.
+
+Release 1.2: decode failure interrupt
+-------------------------------------
+
+Release 1.2 adds the DECODE_FAIL status bit as a functional ECO on release 1.1's database. It changes the
+register map and adds four flip-flops, but no unit, port, memory, clock, pipeline stage or cycle budget, so it is
+not an architecture change in the sense of the plan's own review. Its plan was still read the same way, with
+concrete cases worked through the RTL, the flow and the sign-off command's frozen check, hunting failures at
+limits, errors and mode changes. Each finding below is fixed in the ECO.
+
+=====  ===================================================  ========  ===========================================  ==============================
+item   failing case                                         severity  fix                                          covered by
+=====  ===================================================  ========  ===========================================  ==============================
+D1     A frozen table that keeps ports, pins, pin order,    serious   The clock tree is kept too. The added flops  ECO sign-off run, ``frozen``
+       outline and placement and lists the added flops                are listed under it, and only the removed
+       fails on its own list: no kept item reports an                 cone cells under placement.
+       added cell, so those names match no change.
+D2     ``irq`` is combinational (status AND enable AND the  serious   The cone of every register and output port   ECO sign-off run, ``equiv``;
+       registered reset). Bringing in only the changed                whose function differs is brought in, and    patched bench on the ECO's
+       registers' cones leaves the old gates on ``irq``,              ``irq`` is among them.                       netlist (``gatesim``)
+       which stays low with IRQ_STATUS and IRQ_ENABLE both
+       0x2.
+D3     A ``clk`` event flop on a ``cfg_clk`` leaf misses a  serious   Each new flop sits on an ungated leaf of     patched bench at both phases
+       result taken between two ``cfg_clk`` edges, and on             its own clock and joins its own clock's      of the clock pair, gate level;
+       a gated leaf every event while the gate is shut. A             segment of a chain beside a flop of that     scan shift simulation with the
+       flop in the other clock's segment makes a clock                clock.                                       new chain lengths
+       change without a lockup latch.
+D4     A framing error's result has ``res_crc_ok`` 0 and    moderate  DECODE_FAIL only for ``res_crc_ok`` 0 with   patched bench framing case
+       ``res_passes`` 0, so an event on every failed CRC              ``res_passes`` not 0.                        with both bits enabled; model
+       raises FRAME_ERROR and DECODE_FAIL for one bad                                                              self-test
+       candidate.
+D5     Views written from the ECO's database into release   moderate  The ECO has its own build folder             both configurations' project
+       1.1's build folder make release 1.1's clock and                (build/eco), with its own views, SPEF and    checks in one ``make signoff``
+       scan checks read another database's netlist and                chain table, its project checks run there,
+       SPEF.                                                          and release 1.2's views come from an ECO
+                                                                      target.
+D6     New flops behind ``res_ready`` (minimum input delay  moderate  The ECO stage has a hold step for the new    ECO stage log (hold of each
+       0) and new short scan hops can miss hold, and the              endpoints in both modes that inserts delay   new endpoint), ECO sign-off
+       timing ECO only swaps threshold voltages in the                cells into fill. Cells added are bounded by  run, hold in both modes,
+       functional mode. A buffer added elsewhere breaks a             the cones, scan flops and hold cells, each   ``goals``
+       cells-added goal bounded by the cones.                         counted.
+=====  ===================================================  ========  ===========================================  ==============================

@@ -5,8 +5,11 @@ FLOW_BUILD ?= build/flow
 CHECKS_BUILD ?= build/checks
 # Optional CPU pinning, for example PIN="taskset -c 10-11"
 PIN ?=
-CHECK_NETLIST := $(FLOW_BUILD)/views/pscch_dec.v
-CHECK_CHAINS := $(FLOW_BUILD)/6_stitch.chains.tsv
+# The build folder, chain table and design description checked (the ECO's checks point them at its own)
+CHECK_FLOW ?= $(FLOW_BUILD)
+CHECK_NETLIST := $(CHECK_FLOW)/views/pscch_dec.v
+CHECK_CHAINS ?= $(CHECK_FLOW)/6_stitch.chains.tsv
+CHECK_DESIGN ?= design.json
 
 .PHONY: scan-sim reset-sim survivor-loop check-final check-clocks project-checks
 
@@ -14,20 +17,21 @@ scan-sim: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	$(PIN) tclsh scripts/scan_shift_sim.tcl $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS_BUILD)/scan_sim
 
 reset-sim: $(CHECK_NETLIST)
-	$(PIN) tclsh scripts/reset_sim.tcl $(CHECK_NETLIST) $(CHECKS_BUILD)/reset_sim
+	CHECK_DESIGN=$(CHECK_DESIGN) $(PIN) tclsh scripts/reset_sim.tcl $(CHECK_NETLIST) $(CHECKS_BUILD)/reset_sim
 
 survivor-loop:
-	$(PIN) tclsh scripts/survivor_loop.tcl $(CHECKS_BUILD)/survivor_loop
+	CHECK_DESIGN=$(CHECK_DESIGN) $(PIN) tclsh scripts/survivor_loop.tcl $(CHECKS_BUILD)/survivor_loop
 
 # The SPEF of the views is read when it exists, otherwise the register-file path is an estimate
-check-final: $(FLOW_BUILD)/9_final.odb
-	CHECK_OUT=$(CHECKS_BUILD)/final $(PIN) openroad -no_init -no_splash -exit scripts/check_final.tcl
+check-final: $(CHECK_FLOW)/9_final.odb
+	FLOW_BUILD=$(CHECK_FLOW) CHECK_OUT=$(CHECKS_BUILD)/final $(PIN) openroad -no_init -no_splash -exit \
+		scripts/check_final.tcl
 
 # Clock arrival over every register and SRAM, and the crossings between clk and cfg_clk, one session a corner
-check-clocks: $(FLOW_BUILD)/9_final.odb
+check-clocks: $(CHECK_FLOW)/9_final.odb
 	@status=0; \
 	for corner in SS FF; do \
-	  FLOW_BUILD=$(FLOW_BUILD) CORNER=$$corner $(PIN) openroad -no_init -no_splash -exit scripts/check_clocks.tcl || status=1; \
+	  FLOW_BUILD=$(CHECK_FLOW) CORNER=$$corner $(PIN) openroad -no_init -no_splash -exit scripts/check_clocks.tcl || status=1; \
 	done; \
 	exit $$status
 

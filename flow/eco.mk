@@ -6,15 +6,28 @@ ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_FLOW := $(ECO_BUILD)/flow
 ECO_STAMPS := $(ECO_FLOW)/stamps
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/model.patch)
+ECO_VIEWS := $(ECO_FLOW)/views
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_LAST_ROUND ?=
+RELEASE_FLOW := build/flow
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/,pscch_dec.v pscch_dec.lef pscch_dec.func.sdc pscch_dec.shift.sdc \
+  pscch_dec_SS.lib pscch_dec_FF.lib pscch_dec_SS.ports.tsv pscch_dec_FF.ports.tsv)
+
+# Stamps as in the Makefile, in the ECO's folder
+$(ECO_STAMPS)/%.md5: FORCE
+	@mkdir -p $(ECO_STAMPS); \
+	new=$@.$$$$; \
+	{ md5sum $(filter-out FORCE,$^); echo "settings: $(strip $(ECO_SETTINGS_$*))"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp eco $*: inputs changed"; fi
+
+# eco_stage(script, log name, extra environment)
+eco_stage = mkdir -p $(ECO_FLOW)/logs && \
+  ($(PIN) env NUM_THREADS=$(NUM_THREADS) FLOW_BUILD=$(ECO_FLOW) $(3) openroad -no_init -no_splash -exit $(1)) \
+  > $(ECO_FLOW)/logs/$(2).log 2>&1 || (tail -30 $(ECO_FLOW)/logs/$(2).log; exit 1)
 
 # Patched copy of the RTL, bench and model
 $(ECO_STAMPS)/sources.md5: $(RTL) tb/pscch_dec_tb.sv $(wildcard model/*.py) $(ECO_PATCHES)
-	@mkdir -p $(ECO_STAMPS); \
-	new=$@.$$$$; \
-	md5sum $^ > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp eco sources: inputs changed"; fi
 $(ECO_SRC)/.patched: $(ECO_STAMPS)/sources.md5
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -22,21 +35,119 @@ $(ECO_SRC)/.patched: $(ECO_STAMPS)/sources.md5
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
-.PHONY: eco-sources eco-synth
-eco-sources: $(ECO_SRC)/.patched
-
 # Synthesis of the patched copy with release 1.1's script and settings
-$(ECO_STAMPS)/1_synth.md5: $(ECO_SRC)/.patched $(ECO_STAMPS)/sources.md5 flow/synth.tcl flow/setup.tcl flow/units.py \
-  design.json FORCE
-	@new=$@.$$$$; \
-	{ md5sum $(ECO_STAMPS)/sources.md5 flow/synth.tcl flow/setup.tcl flow/units.py design.json; \
-	  echo "settings: LIST_SIZE=$(LIST_SIZE) ABC_DELAY=$(ABC_DELAY)"; } > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp eco 1_synth: inputs changed"; fi
-$(ECO_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.hierarchy.tsv &: $(ECO_STAMPS)/1_synth.md5
+ECO_SETTINGS_1_synth = LIST_SIZE=$(LIST_SIZE) ABC_DELAY=$(ABC_DELAY)
+$(ECO_STAMPS)/1_synth.md5: $(ECO_STAMPS)/sources.md5 design.json flow/synth.tcl flow/setup.tcl flow/units.py
+$(ECO_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.hierarchy.tsv &: $(ECO_STAMPS)/1_synth.md5 $(ECO_SRC)/.patched
 	@mkdir -p $(ECO_FLOW)/logs
 	env FLOW_BUILD=$(ECO_FLOW) SYNTH_FILES="$(ECO_RTL)" yosys -c flow/synth.tcl -l $(ECO_FLOW)/logs/1_synth.log \
 		> /dev/null || (tail -20 $(ECO_FLOW)/logs/1_synth.log; exit 1)
 	python3 flow/units.py $(ECO_FLOW)/1_synth.stat.json --hierarchy $(ECO_FLOW)/1_synth.hierarchy.tsv \
 		| tee $(ECO_FLOW)/1_synth.units.txt
 
+# Cells of release 1.1's final database, and the comparison of the two netlists
+$(ECO_STAMPS)/release_cells.md5: $(RELEASE_FLOW)/9_final.odb flow/eco_list.tcl $(COMMON)
+$(ECO_FLOW)/release_cells.tsv: $(ECO_STAMPS)/release_cells.md5
+	$(call eco_stage,flow/eco_list.tcl,release_cells,ECO_RELEASE_ODB=$(RELEASE_FLOW)/9_final.odb)
+
+$(ECO_STAMPS)/diff.md5: $(RELEASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/release_cells.tsv flow/eco_diff.py \
+  flow/setup.tcl
+$(ECO_FLOW)/diff/points.tsv: $(ECO_STAMPS)/diff.md5
+	@mkdir -p $(ECO_FLOW)/logs
+	python3 flow/eco_diff.py --old $(RELEASE_FLOW)/1_synth.v --new $(ECO_FLOW)/1_synth.v \
+		--liberty $$(tclsh flow/eco_liberty.tcl) --db-cells $(ECO_FLOW)/release_cells.tsv --out $(ECO_FLOW)/diff \
+		> $(ECO_FLOW)/logs/diff.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/diff.log; exit 1)
+	cat $(ECO_FLOW)/diff/summary.txt
+
+# The cones in release 1.1's database, the new flops on their chains and clock leaves, hold cells
+$(ECO_STAMPS)/2_apply.md5: $(RELEASE_FLOW)/9_final.odb $(RELEASE_FLOW)/6_stitch.chains.tsv \
+  $(RELEASE_FLOW)/views/pscch_dec.spef $(ECO_FLOW)/diff/points.tsv flow/eco_apply.tcl flow/eco_util.tcl $(FLOW_COMMON)
+$(ECO_FLOW)/2_apply.odb $(ECO_FLOW)/2_apply.chains.tsv $(ECO_FLOW)/2_apply.cells.tsv &: $(ECO_STAMPS)/2_apply.md5
+	$(call eco_stage,flow/eco_apply.tcl,2_apply,ECO_RELEASE_ODB=$(RELEASE_FLOW)/9_final.odb \
+		ECO_RELEASE_CHAINS=$(RELEASE_FLOW)/6_stitch.chains.tsv ECO_RELEASE_SPEF=$(RELEASE_FLOW)/views/pscch_dec.spef \
+		ECO_DIFF=$(ECO_FLOW)/diff)
+
+# Detailed route of the changed nets, then the release's extraction, timing ECO and final stage on it
+ECO_SETTINGS_8_fix = ECO_LAST_ROUND=$(ECO_LAST_ROUND)
+$(ECO_STAMPS)/8_fix.md5: $(ECO_FLOW)/2_apply.odb flow/eco_route.tcl flow/eco_util.tcl $(FLOW_COMMON)
+$(ECO_FLOW)/8_fix.odb: $(ECO_STAMPS)/8_fix.md5
+	$(call eco_stage,flow/eco_route.tcl,8_fix,ECO_LAST_ROUND=$(ECO_LAST_ROUND))
+
+$(ECO_STAMPS)/8_fix_extract.md5: $(ECO_FLOW)/8_fix.odb flow/extract.tcl flow/eco_util.tcl $(FLOW_COMMON)
+$(ECO_FLOW)/8_fix.spef: $(ECO_STAMPS)/8_fix_extract.md5
+	$(call eco_stage,flow/extract.tcl,8_fix_extract,EXTRACT_STAGE=8_fix)
+
+$(ECO_STAMPS)/8_eco.md5: $(ECO_FLOW)/8_fix.odb $(ECO_FLOW)/8_fix.spef flow/eco.tcl flow/eco_util.tcl $(FLOW_COMMON)
+$(ECO_FLOW)/8_eco.odb: $(ECO_STAMPS)/8_eco.md5
+	$(call eco_stage,flow/eco.tcl,8_eco,ECO_REPAIR=1)
+
+$(ECO_STAMPS)/9_final.md5: $(ECO_FLOW)/8_eco.odb $(ECO_FLOW)/1_synth.hierarchy.tsv flow/final.tcl $(FLOW_COMMON)
+$(ECO_FLOW)/9_final.odb $(ECO_FLOW)/9_final.def $(ECO_FLOW)/9_final.gds &: $(ECO_STAMPS)/9_final.md5
+	$(call eco_stage,flow/final.tcl,9_final)
+
+$(ECO_STAMPS)/9_final.png.md5: $(ECO_FLOW)/9_final.odb flow/image.py
+$(ECO_FLOW)/9_final.png: $(ECO_STAMPS)/9_final.png.md5
+	klayout -zz -rd shapes=$(ECO_FLOW)/9_final.shapes.tsv -rd png=$@ -r flow/image.py
+
+# Hand-off views of release 1.2, as the release's views rules make them
+$(ECO_STAMPS)/views_files.md5: $(ECO_FLOW)/9_final.odb flow/views.tcl $(FLOW_COMMON)
+$(ECO_STAMPS)/views_shift.md5: $(ECO_FLOW)/9_final.odb flow/views.tcl constraints/shift.sdc $(FLOW_COMMON)
+$(ECO_STAMPS)/views_SS.md5 $(ECO_STAMPS)/views_FF.md5 $(ECO_STAMPS)/views_TT.md5: $(ECO_FLOW)/9_final.odb \
+  $(ECO_VIEWS)/pscch_dec.spef $(ECO_VIEWS)/pscch_dec.model.sdc flow/views.tcl $(FLOW_COMMON)
+$(ECO_STAMPS)/check_views.md5: $(ECO_VIEW_FILES) $(ECO_FLOW)/9_final.odb flow/setup.tcl scripts/check_views.tcl \
+  scripts/check_views_pair.v
+
+$(ECO_VIEWS)/pscch_dec.v $(ECO_VIEWS)/pscch_dec.lef $(ECO_VIEWS)/pscch_dec.spef $(ECO_VIEWS)/pscch_dec.func.sdc \
+  $(ECO_VIEWS)/pscch_dec.model.sdc &: $(ECO_STAMPS)/views_files.md5
+	$(call eco_stage,flow/views.tcl,views_files,VIEW=files)
+
+$(ECO_VIEWS)/pscch_dec.shift.sdc: $(ECO_STAMPS)/views_shift.md5
+	$(call eco_stage,flow/views.tcl,views_shift,VIEW=shift)
+
+$(ECO_VIEWS)/pscch_dec_%.lib $(ECO_VIEWS)/pscch_dec_%.ports.tsv: $(ECO_STAMPS)/views_%.md5
+	$(call eco_stage,flow/views.tcl,views_$*,VIEW=$*)
+
+$(ECO_FLOW)/logs/views_TT.log: $(ECO_STAMPS)/views_TT.md5
+	$(call eco_stage,flow/views.tcl,views_TT,VIEW=TT)
+
+$(ECO_VIEWS)/pscch_dec.gds: $(ECO_FLOW)/9_final.gds
+	cp $< $@
+
+$(ECO_VIEWS)/check_views.ok: $(ECO_STAMPS)/check_views.md5
+	$(MAKE) --no-print-directory -s check-views-part TOOL=sta PART=func_sdc CHECK_VIEWS=$(ECO_VIEWS) \
+		FLOW_BUILD=$(ECO_FLOW) CHECK_LOGS=$(ECO_FLOW)/logs
+	$(MAKE) --no-print-directory -s check-views-part TOOL=sta PART=shift_sdc CHECK_VIEWS=$(ECO_VIEWS) \
+		FLOW_BUILD=$(ECO_FLOW) CHECK_LOGS=$(ECO_FLOW)/logs
+	$(MAKE) --no-print-directory -s check-views-part TOOL=openroad PART=lef CHECK_VIEWS=$(ECO_VIEWS) \
+		FLOW_BUILD=$(ECO_FLOW) CHECK_LOGS=$(ECO_FLOW)/logs
+	$(MAKE) --no-print-directory -s check-views-part TOOL=openroad PART=SS CHECK_VIEWS=$(ECO_VIEWS) \
+		FLOW_BUILD=$(ECO_FLOW) CHECK_LOGS=$(ECO_FLOW)/logs
+	$(MAKE) --no-print-directory -s check-views-part TOOL=openroad PART=FF CHECK_VIEWS=$(ECO_VIEWS) \
+		FLOW_BUILD=$(ECO_FLOW) CHECK_LOGS=$(ECO_FLOW)/logs
+	touch $@
+
+.PHONY: eco-sources eco-synth eco-diff eco-apply eco-route eco-final eco-views eco-image eco-project-checks \
+  eco-signoff
+eco-sources: $(ECO_SRC)/.patched
 eco-synth: $(ECO_FLOW)/1_synth.v
+eco-diff: $(ECO_FLOW)/diff/points.tsv
+eco-apply: $(ECO_FLOW)/2_apply.odb
+eco-route: $(ECO_FLOW)/8_fix.odb
+eco-final: $(ECO_FLOW)/9_final.gds
+eco-image: $(ECO_FLOW)/9_final.png
+eco-views: $(ECO_VIEW_FILES) $(ECO_VIEWS)/pscch_dec.spef $(ECO_VIEWS)/pscch_dec.gds $(ECO_VIEWS)/check_views.ok \
+  $(ECO_FLOW)/logs/views_TT.log
+
+# The project's own checks on the ECO's database, netlist and chains, in a folder of their own
+eco-project-checks: eco-views $(ECO_FLOW)/2_apply.chains.tsv
+	$(MAKE) --no-print-directory project-checks CHECK_FLOW=$(ECO_FLOW) CHECKS_BUILD=$(ECO_BUILD)/checks \
+		CHECK_CHAINS=$(ECO_FLOW)/2_apply.chains.tsv CHECK_DESIGN=eco/design.json
+
+# The sign-off command on the ECO's configuration, then its project checks; both run to the end
+eco-signoff: eco-views eco-sources
+	@mkdir -p $(ECO_BUILD)/signoff; \
+	signoff run signoff/pscch_dec_eco.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_BUILD)/signoff/signoff.out; \
+	verdict=$${PIPESTATUS[0]}; \
+	$(MAKE) --no-print-directory eco-project-checks; \
+	checks=$$?; \
+	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]

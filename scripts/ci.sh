@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 signoff_threads=${CI_SIGNOFF_THREADS:-7}
 flow_threads=${CI_FLOW_THREADS:-8}
 placed=build/flow/5_place.odb
-steps=(model_selftest cases_reproduce signoff_function flow_to_placement signoff_early floorplan_check)
+steps=(model_selftest cases_reproduce signoff_function eco_function flow_to_placement signoff_early floorplan_check)
 
 results=build/ci/steps
 rm -rf "$results"
@@ -37,11 +37,20 @@ step() {
 
 # signoff verdicts: PARTIAL and OPEN exit 0, FAIL and ERROR do not
 signoff_step() {
-  local out=$1
-  local threads=$2
-  shift 2
-  signoff run signoff/pscch_dec.toml "$@" -j "$threads" --out "$out" 2>&1 | tail -n 60
+  local config=$1
+  local out=$2
+  local threads=$3
+  shift 3
+  signoff run "$config" "$@" -j "$threads" --out "$out" 2>&1 | tail -n 60
   return "${PIPESTATUS[0]}"
+}
+
+# Release 1.2's patched copy: its model's self-checks, then the same function checks on its configuration
+eco_function() {
+  make eco-sources || return 1
+  python3 build/eco/src/model/selftest.py || return 1
+  signoff_step signoff/pscch_dec_eco.toml build/signoff/ci-eco-function "$signoff_threads" \
+    --only lock,design,bench,coverage,mutants
 }
 
 # The checks of the placed design start only after make place has passed in this run (the stages are stamped
@@ -58,7 +67,8 @@ after_placement() {
 # run together
 flow_to_placement() {
   make place NUM_THREADS="$flow_threads" || return 1
-  step signoff_early after_placement signoff_step build/signoff/ci-early "$flow_threads" --early "$placed" &
+  step signoff_early after_placement signoff_step signoff/pscch_dec.toml build/signoff/ci-early "$flow_threads" \
+    --early "$placed" &
   step floorplan_check after_placement make check-floorplan &
   make ci-flow NUM_THREADS="$flow_threads"
 }
@@ -69,8 +79,11 @@ start=$SECONDS
   step model_selftest python3 model/selftest.py
   step cases_reproduce bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases >/dev/null && diff -r -x README.rst tests/cases build/ci/cases'
 ) &
-step signoff_function signoff_step build/signoff/ci-function "$signoff_threads" \
-  --only lock,design,bench,coverage,mutants &
+(
+  step signoff_function signoff_step signoff/pscch_dec.toml build/signoff/ci-function "$signoff_threads" \
+    --only lock,design,bench,coverage,mutants
+  step eco_function eco_function
+) &
 (
   step flow_to_placement flow_to_placement
   wait

@@ -6,7 +6,9 @@ source [file join [file dirname [info script]] scan_shift_sim.tcl]
 # register names and without mapping
 proc elaborate_rtl {path} {
   set lib_dir $::flow_home/platforms/asap7/lib/NLDM
-  set files [exec python3 -c {import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))} $::root/design.json]
+  set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "design.json"}]
+  set files [exec python3 -c {import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))} \
+    [file join $::root $design]]
   set files [lmap file $files {file join $::root $file}]
   set script {}
   foreach lib [list $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $lib_dir/fakeram_256x128.lib \

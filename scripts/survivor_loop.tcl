@@ -27,8 +27,9 @@ endmodule"
 proc main {out_dir} {
   file mkdir $out_dir
   cd $::root
-  set files [exec python3 -c {import json; design = json.load(open("design.json"))
-print(" ".join(design["files"] + design["bench"]["files"]))}]
+  set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "design.json"}]
+  set files [exec python3 -c {import json, sys; design = json.load(open(sys.argv[1]))
+print(" ".join(design["files"] + design["bench"]["files"]))} $design]
   write_clock_gate $out_dir/clock_gate_model.v
   set jobs [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 2}]
   if {[catch {exec verilator --binary --timing -j $jobs --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
