@@ -36,9 +36,10 @@ $(ECO_SRC)/.patched: $(ECO_STAMPS)/sources.md5
 	touch $@
 
 # Synthesis of the patched copy with release 1.1's script and settings
+$(ECO_RTL): $(ECO_SRC)/.patched ;
 ECO_SETTINGS_1_synth = LIST_SIZE=$(LIST_SIZE) ABC_DELAY=$(ABC_DELAY)
-$(ECO_STAMPS)/1_synth.md5: $(ECO_STAMPS)/sources.md5 design.json flow/synth.tcl flow/setup.tcl flow/units.py
-$(ECO_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.hierarchy.tsv &: $(ECO_STAMPS)/1_synth.md5 $(ECO_SRC)/.patched
+$(ECO_STAMPS)/1_synth.md5: $(ECO_RTL) design.json flow/synth.tcl flow/setup.tcl flow/units.py
+$(ECO_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.hierarchy.tsv &: $(ECO_STAMPS)/1_synth.md5
 	@mkdir -p $(ECO_FLOW)/logs
 	env FLOW_BUILD=$(ECO_FLOW) SYNTH_FILES="$(ECO_RTL)" yosys -c flow/synth.tcl -l $(ECO_FLOW)/logs/1_synth.log \
 		> /dev/null || (tail -20 $(ECO_FLOW)/logs/1_synth.log; exit 1)
@@ -50,7 +51,7 @@ $(ECO_STAMPS)/release_cells.md5: $(RELEASE_FLOW)/9_final.odb flow/eco_list.tcl $
 $(ECO_FLOW)/release_cells.tsv: $(ECO_STAMPS)/release_cells.md5
 	$(call eco_stage,flow/eco_list.tcl,release_cells,ECO_RELEASE_ODB=$(RELEASE_FLOW)/9_final.odb)
 
-$(ECO_STAMPS)/diff.md5: $(RELEASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/release_cells.tsv flow/eco_diff.py \
+$(ECO_STAMPS)/diff.md5: $(RELEASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/release_cells.tsv flow/eco_diff.py flow/eco_liberty.tcl \
   flow/setup.tcl
 $(ECO_FLOW)/diff/points.tsv: $(ECO_STAMPS)/diff.md5
 	@mkdir -p $(ECO_FLOW)/logs

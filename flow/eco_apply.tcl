@@ -13,7 +13,7 @@ set out_odb $build_dir/2_apply.odb
 # zero, and the routed hold of its timing ECO ended 2.6 ps above
 set hold_margin 15.0
 # Search window for a fill run that takes a new cell, um either way from its target
-set fill_window 12.0
+set fill_window 30.0
 
 open_stage $release_odb
 set_routing
@@ -439,9 +439,14 @@ foreach inst $new_insts {
   }
 }
 
-# Placement in fill: each new cell replaces a run of fill cells of exactly its width on a row near its target,
-# so no other cell moves. The removed fill cells are listed for the frozen check.
+# Placement in fill: each new cell takes the place of a run of fill cells on a row near its target, the rest of
+# the run is filled again with single-site fillers, and no other cell moves. The frozen check does not count
+# fill cells.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set filler_master [$db findMaster FILLERxp5_ASAP7_75t_R]
+if {[$filler_master getWidth] != $site_width} {
+  error "[$filler_master getName] is not one site wide"
+}
 set row_by_y [dict create]
 foreach row [$block getRows] {
   lassign [$row getOrigin] x y
@@ -457,6 +462,7 @@ dict for {y runs} $fill_by_row {
   dict set fill_by_row $y [lsort -integer -index 0 $runs]
 }
 set fill_removed {}
+set fill_added 0
 proc place_in_fill {inst target} {
   set width [[$inst getMaster] getWidth]
   set window [ord::microns_to_dbu $::fill_window]
@@ -475,27 +481,37 @@ proc place_in_fill {inst target} {
         set end [expr {$x + $w}]
         if {$end - $start >= $width} break
       }
-      if {$last >= $count || $end - $start != $width} continue
-      set cost [expr {abs($start + $width / 2 - $tx) + abs($y - $ty)}]
+      if {$last >= $count || $end - $start < $width} continue
+      set cost [expr {abs($start + $width / 2 - $tx) + abs($y - $ty) + ($end - $start - $width)}]
       if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $y $first $last $start]
+        set best [list $cost $y $first $last $start $end]
       }
     }
   }
   if {$best eq ""} {
-    error "no run of fill cells of [$inst getName]'s width within $::fill_window um of its target"
+    error "no run of fill cells as wide as [$inst getName] within $::fill_window um of its target"
   }
-  lassign $best cost y first last start
+  lassign $best cost y first last start end
   set fills [dict get $::fill_by_row $y]
   foreach entry [lrange $fills $first $last] {
     set fill [lindex $entry 2]
     lappend ::fill_removed [list [$fill getName] [[$fill getMaster] getName]]
     odb::dbInst_destroy $fill
   }
-  dict set ::fill_by_row $y [lreplace $fills $first $last]
-  $inst setOrient [[dict get $::row_by_y $y] getOrient]
+  set fills [lreplace $fills $first $last]
+  set orient [[dict get $::row_by_y $y] getOrient]
+  $inst setOrient $orient
   $inst setLocation $start $y
   $inst setPlacementStatus PLACED
+  for {set x [expr {$start + $width}]} {$x < $end} {incr x $::site_width} {
+    set filler [odb::dbInst_create $::block $::filler_master eco_fill_$::fill_added]
+    incr ::fill_added
+    $filler setOrient $orient
+    $filler setLocation $x $y
+    $filler setPlacementStatus PLACED
+    lappend fills [list $x $::site_width $filler]
+  }
+  dict set ::fill_by_row $y [lsort -integer -index 0 $fills]
   return $cost
 }
 foreach inst $new_insts {
@@ -553,7 +569,7 @@ foreach flop $new_flops {
 }
 
 # Scan: each new flop goes into its own clock's segment of a chain, in front of the nearest flop of that
-# clock whose chain predecessor is a flop of the same clock, and takes that flop's scan enable
+# clock whose chain predecessor is a flop of the same clock, both ungated, and takes that flop's scan enable
 set chain_rows {}
 set file [open $release_chains]
 set chain_header [gets $file]
@@ -571,13 +587,17 @@ foreach flop $new_flops {
     if {$position eq "-" || $previous_position eq "-" || $chain ne $previous_chain} continue
     if {$row_clock ne $clock || $previous_clock ne $clock} continue
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "chain member $name is not in the database"
+    set previous [$block findInst $previous_name]
+    if {$inst eq "NULL" || $previous eq "NULL"} {
+      error "chain member $name or $previous_name is not in the database"
     }
     set cost [distance [center $inst] $here]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $index $inst]
-    }
+    if {$best ne "" && $cost >= [lindex $best 0]} continue
+    # OpenROAD's timer finds no scan path that starts or ends at a flop behind a clock gate, so both hops of a
+    # new flop join ungated flops, where the hold step below can time them
+    if {[clock_source [$previous findITerm CLK]] ne [list $clock 0]} continue
+    if {[clock_source [$inst findITerm CLK]] ne [list $clock 0]} continue
+    set best [list $cost $index $inst]
   }
   if {$best eq ""} {
     error "no chain place for [$flop getName]"
@@ -748,6 +768,6 @@ foreach entry $added {
   dict incr kinds [lindex $entry 1]
 }
 puts "cells added: [llength $added] ([join [lmap {kind count} $kinds {list $kind $count}] {, }])"
-puts "cells removed: [llength $removed] dead, [llength $fill_removed] fill"
+puts "cells removed: [llength $removed] dead, [llength $fill_removed] fill; single-site fillers added: $fill_added"
 puts "nets to route: $rerouted"
 write_stage $out_odb

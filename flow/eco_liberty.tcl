@@ -1,4 +1,4 @@
-# Liberty files of the synthesis flavours and the SRAMs, one per line, for the ECO's netlist comparison
+# Liberty files of every flavour in the database and of the SRAMs, one per line, for the ECO's netlist comparison
 
 source flow/setup.tcl
-puts [join [concat [kit_libs SS $synth_vts] $macro_libs] "\n"]
+puts [join [concat $slow_libs $macro_libs] "\n"]

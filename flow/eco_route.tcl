@@ -1,6 +1,12 @@
-# Functional ECO, second stage: detailed route of the nets that the first stage changed, with every other wire
-# kept. The database is written as 8_fix.odb of the ECO's build folder, so that the release's extraction,
-# timing ECO, final and view stages run on it unchanged.
+# Functional ECO, second stage: detailed route. The database is written as 8_fix.odb of the ECO's build folder,
+# so that the release's extraction, timing ECO, final and view stages run on it unchanged.
+#
+# A new session's router does not keep the wires it finds: a trial on release 1.1's final database with the wires
+# of six nets removed (scripts/route_trial.tcl) took all 297,473 vertical wires through track assignment again,
+# ended its first round with 896 markers after 22 minutes on 7 threads, and stopped in its second round with
+# DRT-1231 (a pin of an untouched flop without an access point). So, as in the routing ECO of the release
+# (flow/fix.tcl), every signal wire is removed and every net routed again from its guides, which the first
+# stage's incremental global route gave the changed nets.
 
 source flow/util.tcl
 source flow/eco_util.tcl
@@ -15,13 +21,13 @@ set_routing
 if {![grt::have_routes]} {
   error "$in_odb holds no global routes"
 }
-set unrouted 0
+set removed 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr removed
 }
-puts "nets without wires: $unrouted"
+puts "signal wires removed: $removed"
 
 stamp "before detailed route"
 detailed_route -output_drc $build_dir/8_fix_drc.rpt -save_guide_updates -verbose 1 -droute_end_iter $last_round
