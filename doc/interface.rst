@@ -77,10 +77,10 @@ AXI4-Lite
 
 The ready outputs are registered, so that no input reaches an output through logic alone. The slave raises
 ``axil_awready`` and ``axil_wready`` together one ``cfg_clk`` edge after it sees ``axil_awvalid`` and
-``axil_wvalid`` both high, carries out the write at the edge that takes it, and answers on the B channel. It
-takes no new write while a response waits for ``axil_bready``, so back-to-back writes come at most one every
-three cycles. A read is taken in the same way with ``axil_arready`` and answered on the R channel, and no new
-read is taken while read data waits for ``axil_rready``. A write and a read may be taken at the same edge. When
+``axil_wvalid`` both high, carries out the write at the next edge after the one that takes it, and answers on
+the B channel. It takes no new write while a response waits for ``axil_bready``, so back-to-back writes come at
+most one every three cycles. A read is taken in the same way with ``axil_arready``, samples the registers at the
+next edge and is answered on the R channel, and no new read is taken while read data waits for ``axil_rready``. A write and a read may be taken at the same edge. When
 they name the same register, the read returns the value from before the write. ``axil_wstrb`` selects the
 bytes written. The value that a write would leave is checked as a whole.
 

@@ -72,7 +72,8 @@
       "+test=reset_core +seed=1",
       "+test=reset_cfg +seed=2",
       "+test=reset_both +seed=3",
-      "+test=reset_mixed +seed=4"
+      "+test=reset_mixed +seed=4",
+      "+test=decode_fail +seed=5"
     ]
   },
   "spec": "doc/specification.rst",
