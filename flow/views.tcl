@@ -200,24 +200,52 @@ if {$view eq "TT"} {
   exit
 }
 
-# Port slacks and the clock arrival at each port budget's reference pin, for the read-back of the model
-set file [open $views_dir/${design}_$view.ports.tsv w]
+# Port slacks and the clock arrival at each port budget's reference pin, for the read-back of the model. Each is
+# taken with the derates and again without them, because write_timing_model leaves the derates out of the arcs.
 set references {}
 foreach {all clock pin} [regexp -all -inline -- {-clock \[get_clocks \{(\S+)\}\] \S+ -add_delay -reference_pin \[get_pins \{([^\}]+)\}\]} \
   [read [open $model_sdc]]] {
   dict set references $clock $pin
 }
-dict for {clock pin} $references {
-  set pin [get_pins $pin]
-  puts $file [join [list reference $clock [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]] \t]
+set block [ord::get_db_block]
+set arrivals {}
+set slacks {}
+foreach derates {on off} {
+  if {$derates eq "off"} {
+    unset_timing_derate
+  }
+  dict for {clock pin} $references {
+    set pin [get_pins $pin]
+    dict lappend arrivals $clock [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+  }
+  foreach port [get_ports *] {
+    set name [get_name $port]
+    if {$name in {clk cfg_clk}} continue
+
+    # An input that drives nothing has no arc in the model, and its slack property is only its arrival negated
+    set net [[$block findBTerm $name] getNet]
+    if {[get_property $port direction] eq "input" && ($net eq "NULL" || ![llength [$net getITerms]])} {
+      dict lappend slacks $name 1e30 1e30
+      continue
+    }
+    dict lappend slacks $name [get_property $port slack_max] [get_property $port slack_min]
+  }
 }
-foreach port [get_ports *] {
-  if {[get_name $port] in {clk cfg_clk}} continue
-  puts $file [join [list port [get_name $port] [get_property $port slack_max] [get_property $port slack_min]] \t]
+set file [open $views_dir/${design}_$view.ports.tsv w]
+dict for {clock values} $arrivals {
+  puts $file [join [list reference $clock [get_full_name [get_pins [dict get $references $clock]]] {*}$values] \t]
+}
+dict for {name values} $slacks {
+  puts $file [join [list port $name {*}$values] \t]
 }
 close $file
 stamp "port slacks"
 
+# write_timing_model keeps the session's output load in every output arc and also indexes the arcs by the total
+# load, so the SoC's load would come on top of the 10 fF budget load (about 35 ps at SS). The load is taken off
+# and the parasitics read again, since OpenSTA keeps a port's load in the reduced parasitics of a net it has timed.
+set_load -pin_load 0 [all_outputs]
+read_spef $spef
 write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
 puts "wrote $views_dir/${design}_$view.lib"
 stamp "Liberty"

@@ -302,7 +302,8 @@ puts [format "placed u_carrier0 at 0 0 and u_carrier1 at %.1f 0 um, die %.1f x %
   [ord::dbu_to_microns [$master getHeight]]]
 
 # The budgets count from the mean clock arrival at the block's registers, so the SoC side of each port runs
-# on a virtual clock that arrives when the block's reference register does
+# on a virtual clock that arrives when the block's reference register does. The reference arrivals and the block's
+# slacks are those without the derates, as in the model.
 set block_slack {}
 set arrival {}
 set table [open $views/${design}_$part.ports.tsv]
@@ -310,33 +311,40 @@ while {[gets $table line] >= 0} {
   set fields [split $line \t]
   switch [lindex $fields 0] {
     reference {
-      dict set arrival [lindex $fields 1] [lrange $fields 3 4]
+      dict set arrival [lindex $fields 1] [lrange $fields 5 6]
     }
     port {
-      dict set block_slack [lindex $fields 1] [lrange $fields 2 3]
+      dict set block_slack [lindex $fields 1] [lrange $fields 2 5]
     }
   }
 }
 close $table
 create_clock -name clk -period 1111 [get_ports clk]
 create_clock -name cfg_clk -period 2222 [get_ports cfg_clk]
+
+# The block takes the reference pin's late arrival in setup and its early one in hold, at inputs and outputs
+# alike. A virtual clock's source latency is late at launch and early at capture in setup, and the other way in
+# hold, so the outputs, where the SoC captures, get a clock of their own with the two figures exchanged.
 foreach {clock period} {clk 1111 cfg_clk 2222} {
-  create_clock -name ${clock}_registers -period $period
   lassign [dict get $arrival $clock] early late
-  set_clock_latency -source -early $early [get_clocks ${clock}_registers]
-  set_clock_latency -source -late $late [get_clocks ${clock}_registers]
+  create_clock -name ${clock}_inputs -period $period
+  set_clock_latency -source -early $early [get_clocks ${clock}_inputs]
+  set_clock_latency -source -late $late [get_clocks ${clock}_inputs]
+  create_clock -name ${clock}_outputs -period $period
+  set_clock_latency -source -early $late [get_clocks ${clock}_outputs]
+  set_clock_latency -source -late $early [get_clocks ${clock}_outputs]
 }
-set_clock_uncertainty -setup 35 [get_clocks {clk clk_registers}]
-set_clock_uncertainty -setup 67 [get_clocks {cfg_clk cfg_clk_registers}]
-set_clock_uncertainty -hold 8 [get_clocks {clk clk_registers cfg_clk cfg_clk_registers}]
+set_clock_uncertainty -setup 35 [get_clocks {clk clk_inputs clk_outputs}]
+set_clock_uncertainty -setup 67 [get_clocks {cfg_clk cfg_clk_inputs cfg_clk_outputs}]
+set_clock_uncertainty -hold 8 [get_clocks *]
 set_propagated_clock [get_clocks {clk cfg_clk}]
 set_case_analysis 0 [get_ports scan_en]
 set_load 10 [all_outputs]
 set budgets {
-  clk_registers 445 {re_tdata re_tuser re_tvalid re_tlast re_tready}
-  clk_registers 555 {res_ready res_valid res_payload res_crc_ok res_passes rst_n scan_in scan_out}
-  cfg_clk_registers 555 {cfg_rst_n}
-  cfg_clk_registers 1111 {axil_awaddr axil_awvalid axil_awready axil_wdata axil_wstrb axil_wvalid axil_wready
+  clk 445 {re_tdata re_tuser re_tvalid re_tlast re_tready}
+  clk 555 {res_ready res_valid res_payload res_crc_ok res_passes rst_n scan_in scan_out}
+  cfg_clk 555 {cfg_rst_n}
+  cfg_clk 1111 {axil_awaddr axil_awvalid axil_awready axil_wdata axil_wstrb axil_wvalid axil_wready
     axil_bresp axil_bvalid axil_bready axil_araddr axil_arvalid axil_arready axil_rdata axil_rresp axil_rvalid
     axil_rready irq}
 }
@@ -345,51 +353,79 @@ foreach port [get_ports *] {
   foreach {clock budget names} $budgets {
     if {$base in $names} {
       set kind [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
-      set_${kind}_delay -clock $clock -max $budget $port
-      set_${kind}_delay -clock $clock -min 0 $port
+      set_${kind}_delay -clock ${clock}_${kind}s -max $budget $port
+      set_${kind}_delay -clock ${clock}_${kind}s -min 0 $port
     }
   }
 }
 
-# Port slacks of each carrier against the budgets. Each is also set beside the block's own slack at that port
-# (from the final database with its parasitics), and the count of ports where the model and the block differ by
-# more than the tolerance is printed; that difference is not a pass criterion, since the model's arcs count
-# from the clock port with a source latency where the block's budgets count from a reference register pin.
+# Port slacks of each carrier against the budgets, and the difference from the block's own slack at that port
+# (from the final database with its parasitics), which must stay within the tolerance. The model's output arcs
+# hold the latest path alone, since write_timing_model writes no early arcs, so the hold slack of an output
+# comes from that path. It is not compared, and its excess over the block's is printed instead.
 set tolerance 5.0
 set worst {}
+set derate_share {}
+set hold_excess {}
 set differ {}
 set missing {}
+set timed 0
 set compared 0
+set agreement {0.0 -}
 dict for {name slacks} $block_slack {
   if {$name in {scan_en VDD VSS}} continue
+  lassign $slacks setup hold nominal_setup nominal_hold
   foreach carrier {0 1} {
     set top_port [get_ports -quiet [expr {$name in {rst_n cfg_rst_n} ? $name : "carrier${carrier}_$name"}]]
     if {$top_port eq ""} {
       lappend missing $name
       continue
     }
-    foreach side {max min} block_value $slacks {
+    set direction [get_property $top_port direction]
+    regexp {^(re|res|axil|irq|rst_n|cfg_rst_n|scan)} $name -> group
+    foreach side {max min} derated [list $setup $hold] block_value [list $nominal_setup $nominal_hold] {
       set value [get_property $top_port slack_$side]
       if {abs($block_value) > 1e20 && abs($value) > 1e20} continue
-      incr compared
-      if {abs($value - $block_value) > $tolerance} {
-        lappend differ [format "%s %s %.1f, block %.1f" [get_name $top_port] $side $value $block_value]
+      incr timed
+      set key "$group $direction $side"
+      if {![dict exists $worst $key] || $value < [dict get $worst $key]} {
+        dict set worst $key $value
       }
-      regexp {^(re|res|axil|irq|rst_n|cfg_rst_n|scan)} $name -> group
-      set group "$group [get_property $top_port direction] $side"
-      if {![dict exists $worst $group] || $value < [dict get $worst $group]} {
-        dict set worst $group $value
+      if {abs($block_value) < 1e20 && (![dict exists $derate_share $key] || $block_value - $derated > [dict get $derate_share $key])} {
+        dict set derate_share $key [expr {$block_value - $derated}]
+      }
+      if {$direction eq "output" && $side eq "min"} {
+        if {![dict exists $hold_excess $key] || $value - $block_value > [lindex [dict get $hold_excess $key] 0]} {
+          dict set hold_excess $key [list [expr {$value - $block_value}] [get_name $top_port]]
+        }
+        continue
+      }
+      incr compared
+      set difference [expr {abs($value - $block_value)}]
+      if {$difference > [lindex $agreement 0]} {
+        set agreement [list $difference "[get_name $top_port] $side"]
+      }
+      if {$difference > $tolerance} {
+        lappend differ [format "%s %s %.1f, block %.1f" [get_name $top_port] $side $value $block_value]
       }
     }
   }
 }
-foreach group [lsort [dict keys $worst]] {
-  puts [format "worst %-3s slack %-22s %8.1f ps" $part $group [dict get $worst $group]]
+foreach key [lsort [dict keys $worst]] {
+  puts [format "worst %-3s slack %-22s %8.1f ps, derates take up to %5.1f ps of the block's" $part $key [dict get $worst $key] \
+    [expr {[dict exists $derate_share $key] ? [dict get $derate_share $key] : 0.0}]]
 }
-puts [format "model against block at %s: %d port slacks, %d differ by more than %.0f ps%s" $part $compared \
-  [llength $differ] $tolerance [expr {[llength $differ] ? ", first: [lrange $differ 0 2]" : ""}]]
-check ${part}_pair_slack [expr {$compared && ![llength $missing] && [tcl::mathfunc::min {*}[dict values $worst]] >= 0}] \
-  [format "%d port slacks of two instances against the budgets, %d block ports not in the pair; worst setup %.1f ps, hold %.1f ps" $compared [llength $missing] \
+foreach key [lsort [dict keys $hold_excess]] {
+  lassign [dict get $hold_excess $key] excess port
+  puts [format "model against block at %s: %s not modelled, the pair's slack is up to %.1f ps above the block's (%s)" \
+    $part $key $excess $port]
+}
+puts [format "model against block at %s: %d port slacks, worst difference %.1f ps (%s), %d differ by more than %.0f ps%s" \
+  $part $compared {*}$agreement [llength $differ] $tolerance [expr {[llength $differ] ? ", first: [lrange $differ 0 2]" : ""}]]
+check ${part}_pair_slack [expr {$timed && ![llength $missing] && [tcl::mathfunc::min {*}[dict values $worst]] >= 0}] \
+  [format "%d port slacks of two instances against the budgets, %d block ports not in the pair; worst setup %.1f ps, hold %.1f ps" $timed [llength $missing] \
     [tcl::mathfunc::min {*}[dict values [dict filter $worst key *max]]] \
     [tcl::mathfunc::min {*}[dict values [dict filter $worst key *min]]]]
+check ${part}_pair_agreement [expr {$compared && ![llength $missing] && ![llength $differ]}] \
+  [format "%d port slacks within %.1f ps of the block's, tolerance %.0f ps" $compared [lindex $agreement 0] $tolerance]
 finish
