@@ -27,7 +27,7 @@ eco_stage = mkdir -p $(ECO_FLOW)/logs && \
   > $(ECO_FLOW)/logs/$(2).log 2>&1 || (tail -30 $(ECO_FLOW)/logs/$(2).log; exit 1)
 
 # Patched copy of the RTL, bench and model
-$(ECO_STAMPS)/sources.md5: $(RTL) tb/pscch_dec_tb.sv $(wildcard model/*.py) $(ECO_PATCHES)
+$(ECO_STAMPS)/sources.md5: $(RTL) tb/pscch_dec_tb.sv tb/README.rst $(wildcard model/*.py) $(ECO_PATCHES)
 $(ECO_SRC)/.patched: $(ECO_STAMPS)/sources.md5
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
