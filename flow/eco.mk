@@ -51,8 +51,8 @@ $(ECO_STAMPS)/release_cells.md5: $(RELEASE_FLOW)/9_final.odb flow/eco_list.tcl $
 $(ECO_FLOW)/release_cells.tsv: $(ECO_STAMPS)/release_cells.md5
 	$(call eco_stage,flow/eco_list.tcl,release_cells,ECO_RELEASE_ODB=$(RELEASE_FLOW)/9_final.odb)
 
-$(ECO_STAMPS)/diff.md5: $(RELEASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/release_cells.tsv flow/eco_diff.py flow/eco_liberty.tcl \
-  flow/setup.tcl
+$(ECO_STAMPS)/diff.md5: $(RELEASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/release_cells.tsv flow/eco_diff.py \
+  flow/eco_liberty.tcl flow/setup.tcl
 $(ECO_FLOW)/diff/points.tsv: $(ECO_STAMPS)/diff.md5
 	@mkdir -p $(ECO_FLOW)/logs
 	python3 flow/eco_diff.py --old $(RELEASE_FLOW)/1_synth.v --new $(ECO_FLOW)/1_synth.v \
@@ -62,10 +62,10 @@ $(ECO_FLOW)/diff/points.tsv: $(ECO_STAMPS)/diff.md5
 
 # The cones in release 1.1's database, the new flops on their chains and clock leaves, hold cells
 $(ECO_STAMPS)/2_apply.md5: $(RELEASE_FLOW)/9_final.odb $(RELEASE_FLOW)/6_stitch.chains.tsv \
-  $(RELEASE_FLOW)/views/pscch_dec.spef $(ECO_FLOW)/diff/points.tsv flow/eco_apply.tcl flow/eco_util.tcl $(FLOW_COMMON)
+  $(RELEASE_FLOW)/8_fix.spef $(ECO_FLOW)/diff/points.tsv flow/eco_apply.tcl flow/eco_util.tcl $(FLOW_COMMON)
 $(ECO_FLOW)/2_apply.odb $(ECO_FLOW)/2_apply.chains.tsv $(ECO_FLOW)/2_apply.cells.tsv &: $(ECO_STAMPS)/2_apply.md5
 	$(call eco_stage,flow/eco_apply.tcl,2_apply,ECO_RELEASE_ODB=$(RELEASE_FLOW)/9_final.odb \
-		ECO_RELEASE_CHAINS=$(RELEASE_FLOW)/6_stitch.chains.tsv ECO_RELEASE_SPEF=$(RELEASE_FLOW)/views/pscch_dec.spef \
+		ECO_RELEASE_CHAINS=$(RELEASE_FLOW)/6_stitch.chains.tsv ECO_RELEASE_SPEF=$(RELEASE_FLOW)/8_fix.spef \
 		ECO_DIFF=$(ECO_FLOW)/diff)
 
 # Detailed route of the changed nets, then the release's extraction, timing ECO and final stage on it

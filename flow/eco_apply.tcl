@@ -639,11 +639,11 @@ dict for {chain count} $counts {
   puts "chain $chain: $count flops"
 }
 
-# Hold of the new endpoints, with the release's extracted wires and the new nets estimated: the D pins of the
-# new and changed registers in the functional mode, and the scan inputs of the new chain hops with scan_en at
-# 1, as the shift mode sets it. Both modes have the same hold uncertainty and derates, so a hop inside one
-# clock meets the same hold check in either. A delay cell goes in front of a pin under the margin, at most
-# four a pin, and takes the place of fill like the cone cells.
+# Hold of the new endpoints, with the release's extracted wires (of its second route, which the timing ECO
+# kept) and the new nets estimated: the D pins of the new and changed registers in the functional mode, and the
+# scan inputs of the new chain hops with scan_en at 1, as the shift mode sets it. Both modes have the same hold
+# uncertainty and derates, so a hop inside one clock meets the same hold check in either. A delay cell goes in
+# front of a pin under the margin, at most four a pin, and takes the place of fill like the cone cells.
 proc read_parasitics {} {
   estimate_parasitics -placement
   read_spef $::env(ECO_RELEASE_SPEF)
