@@ -257,10 +257,12 @@ In functional mode the SoC must hold ``scan_en`` low. ``scan_out`` is low in the
 only after the stitch. A simulation of the RTL sees it low.
 
 ``irq`` is a level output on ``cfg_clk`` at the north edge with a budget of 1,111 ps. It is high while
-IRQ_STATUS AND IRQ_ENABLE is not zero, and its only source is FRAME_ERROR, set by a candidate whose beat count
-differs from the expected one (the interface description, Registers). Software clears it by writing 1 to
-IRQ_STATUS bit 0. ``cfg_rst_n`` clears it, and ``rst_n`` leaves it set. The SoC samples it on ``cfg_clk`` or
-through its interrupt controller's synchronizer.
+IRQ_STATUS AND IRQ_ENABLE is not zero. In release 1.1 its only source is FRAME_ERROR, set by a candidate whose
+beat count differs from the expected one. Release 1.2 adds DECODE_FAIL (bit 1), set when a result is taken with
+``res_crc_ok`` 0 after one to three passes, so firmware can count candidates that failed every pass without
+watching the result port (the interface description, Registers). Software clears a bit by writing 1 to it.
+``cfg_rst_n`` clears both, and ``rst_n`` leaves them set. The SoC samples ``irq`` on ``cfg_clk`` or through its
+interrupt controller's synchronizer.
 
 Two instances
 -------------
@@ -327,10 +329,23 @@ no file and is the one to use in the SoC.
 
 The release run built this set and read it back: each SDC alone in sta, the LEF's pins, layers, sides,
 size and obstructions against the final database, both Liberty files against the LEF, and two abstracts side by
-side timed with each Liberty file against the budgets (20 check lines, all passed). One weakness stays: the
-Liberty models' port slacks differ from the block's own by more than 5 ps at nearly every port (at SS,
-``axil_arready`` reads 531.9 ps setup and 425.0 ps hold in the pair against 566.0 ps and 177.3 ps in the
-block). The cause was not found, so the models' figures are estimates beyond the SRAM views too.
+side timed with each Liberty file against the budgets. Integration should know three limits of the Liberty
+models, found by comparing the pair's port slacks with the block's own:
+
+* ``write_timing_model`` leaves the timing derates out of the arcs, so the models are nominal and carry no OCV.
+  At SS the derates take up to about 56 ps of the block's slack at the RE inputs. The SoC must apply its own
+  OCV to the block's arcs.
+* The output arcs are latest-path arcs only, so hold at the block's outputs timed from the models is optimistic
+  (the latest path stands for the earliest), by up to about 390 ps at SS. The block meets its own output hold
+  budget (minimum output delay 0) in its sign-off, and the SoC should take hold at these outputs from that
+  budget rather than from the models.
+* The output arcs take the load at the driver, so the resistance of a long port wire in front of the load is
+  missing. ``scan_out[2]`` and ``scan_out[7]`` read up to 10 ps (SS) and 14 ps (FF) optimistic in setup.
+
+The views are written without the 10 fF budget load on the outputs, which the model writer would otherwise
+count once in the arc and again at the SoC's load. With that, the derates taken out of the block's figures and
+the pair's clocks counting from the reference pin as the block does, every input slack and every output setup
+slack of the pair agrees with the block's within 5 ps, except the two scan outputs above.
 
 Estimates and open figures
 --------------------------
@@ -341,4 +356,4 @@ The SRAMs have typical views only, also in the SS and FF sessions. These figures
 * the power at the workload, whose macro share is the specification's figure per macro
 * the static IR drop on both rails, and the SoC's share derived from it
 
-The port slacks of the Liberty models also differ from the block's own (see Hand-off views).
+The Liberty models carry no derates and no early output arcs (see Hand-off views).

@@ -152,3 +152,8 @@ eco-signoff: eco-views eco-sources
 	$(MAKE) --no-print-directory eco-project-checks; \
 	checks=$$?; \
 	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
+
+# The comparison must report a planted difference and stop on broken netlists
+.PHONY: eco-diff-check
+eco-diff-check: $(ECO_FLOW)/1_synth.v
+	bash tests/cases/eco_diff/run.sh
