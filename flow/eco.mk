@@ -157,3 +157,10 @@ eco-signoff: eco-views eco-sources
 .PHONY: eco-diff-check
 eco-diff-check: $(ECO_FLOW)/1_synth.v
 	bash tests/cases/eco_diff/run.sh
+
+# The ECO configuration's frozen table and goals, written again from the apply stage's cell list and the timing
+# ECO's log after a change to either; the file is committed with the configuration
+.PHONY: eco-frozen
+eco-frozen: $(ECO_FLOW)/2_apply.cells.tsv $(ECO_FLOW)/8_eco.odb
+	python3 scripts/eco_frozen.py $(ECO_FLOW)/2_apply.cells.tsv $(ECO_FLOW)/logs/8_eco.log \
+		signoff/pscch_dec_eco.frozen.toml

@@ -1,6 +1,6 @@
 # Release 1.2: the decode failure interrupt as a functional ECO on release 1.1's final database. The frozen
-# table and the ECO's goals are written from the ECO stage's lists of added and removed cells by
-# scripts/eco_frozen.py.
+# table and the ECO's goals are written by `make eco-frozen` (scripts/eco_frozen.py) from the ECO's lists of
+# added, removed and swapped cells.
 include = ["signoff/pscch_dec.limits.toml", "signoff/pscch_dec_eco.frozen.toml"]
 name = "pscch_dec_eco"
 design = "eco/design.json"
