@@ -95,7 +95,18 @@ after 22 minutes with 896 markers and 27.6 GB, and stopped in its second round w
 
 on a flop far from the removed nets (32 minutes, 28.7 GB in all). So the ECO's route stage
 (``flow/eco_route.tcl``) removes every signal wire and routes every net from its guides, as the release's
-routing ECO does. Its first round took 15 minutes on 12 threads and left 24,601 markers (27.5 GB).
+routing ECO does. On 12 threads it reached 0 markers in its thirteenth round, after 101 minutes at a peak of
+31.0 GB, much as the release's second route did (24,433 markers after its first round, 0 after its eleventh):
+
+=====  =======  =====  =====  ====  ====  ====  ===  ===  ===  ===  ===  ===
+round  0        1      2      3     4     5     6    7    8    9    10   11
+=====  =======  =====  =====  ====  ====  ====  ===  ===  ===  ===  ===  ===
+marks  24,601   5,357  5,037  495   237   136   101  90   68   12   10   10
+=====  =======  =====  =====  ====  ====  ====  ===  ===  ===  ===  ===  ===
+
+Round 12 ended with 0. A first start of this stage was stopped in its first round, when the apply stage was
+changed to read the release's extraction (8_fix.spef) rather than the views' SPEF, which is written again, with
+a new date line, whenever the view script changes.
 
 Stage times
 -----------

@@ -1,8 +1,6 @@
 # pscch_dec
 
-**Release 1.1 (commit c6558ba) is signed off: SIGNOFF PASS.** Its `make signoff` run (runs/2026-12-25-routing-eco.rst)
-passed every applicable check of the sign-off command, `make project-checks` passed (17 of 17), and
-signoff/pending is empty.
+@@VERDICT@@
 
 `pscch_dec` is the PSCCH decoder of an NR V2X sidelink modem: a successive-cancellation list polar decoder with
 decision-directed channel re-estimation, built as one flat ASAP7 block for 900 MHz at the SS corner. Resource
@@ -19,12 +17,24 @@ in model/.
 
 ## Release
 
-Release 1.1 is commit c6558ba. Its figures come from one clean clone with an empty build folder, built with
-`NUM_THREADS=14`: `make route` on a796b92, then, after a pull, `make signoff SIGNOFF_ARGS=--record` on 459d431
-(the routing ECO and everything after it), and after a second pull `make signoff SIGNOFF_ARGS=--record` on
-c6558ba, which changes only signoff/pending and rebuilt no stage (the content stamps held), so that only the
-sign-off command and the project checks ran again. Stage times are in runs/2026-12-25-routing-eco.rst. Rows
-that name another run say so. Release 1.0 (3903af3, runs/2026-12-24-closure.rst) was not signed off.
+Release 1.2 adds the DECODE_FAIL interrupt (IRQ_STATUS[1] and IRQ_ENABLE[1]): it is set when a result is taken
+with `res_crc_ok` 0 after one to three passes, so firmware learns of candidates that failed every pass without
+watching the result port. It is made as a functional ECO on release 1.1's final database. Release 1.1's RTL,
+scripts and sign-off configuration stay as they were, so `make` still rebuilds and signs off that database, and
+the change is the patches in eco/ (RTL, bench, model), which make applies to a copy under build/eco/src. The ECO
+stages (flow/eco.mk) synthesize the copy, compare the two netlists function by function (flow/eco_diff.py), bring
+the cones of the two changed points (`u_cfg_regs.axil_rdata[1]_reg` and the `irq` port) and of the four new
+flops into the database with every other cell where it was (flow/eco_apply.tcl), route (flow/eco_route.tcl), and
+then run the release's extraction, timing ECO, final stage and views on the ECO's own build folder, build/eco/flow.
+The ECO has its own sign-off configuration (signoff/pscch_dec_eco.toml), with the same locked limits, a frozen
+table against release 1.1's final database and its own goals, and its own project checks. The run is
+runs/2026-12-25-decode-fail-eco.rst.
+
+@@RUN@@
+
+Release 1.1 is commit c6558ba (runs/2026-12-25-routing-eco.rst): one clean clone built with `NUM_THREADS=14`,
+`make route` on a796b92 and `make signoff SIGNOFF_ARGS=--record` on 459d431 and c6558ba. Release 1.0 (3903af3,
+runs/2026-12-24-closure.rst) was not signed off.
 
 ## Targets and measured results
 
@@ -64,21 +74,25 @@ Slack, power and IR figures rest on the SRAMs' typical-only views and are estima
 
 ## What is closed and what is open
 
-Closed in release 1.1: routing, LVS and the electrical check. Global-route parasitics did not find the nets
-that break the slew limit once routed (one pin read 250 ps at global route and 331 ps extracted), so a routing
-ECO stage (flow/fix.tcl) extracts the first detailed route, buffers the nets still over 290 ps once their
-drivers take their SLVT twin (7 buffers on 4 high-fanout nets), and routes every net again from the guides
-with up to 21 rounds; the router reached 0 markers in its eleventh round, where the first route had stopped
-at 13 after seven. Release 1.0 had already closed the sign-off routing check's count (patch wires kept), DRC,
-the sort's foot, the scan-enable slew and repeatable synthesis (runs/2026-12-24-closure.rst).
+Release 1.2 closes the interrupt change and the findings D1 to D6 of its plan's review (doc/design_review.rst).
+It also settles two questions of release 1.1:
+
+- The Liberty models' port slacks now agree with the block's own within 5 ps at every input and every output
+  in setup, except `scan_out[2]` and `scan_out[7]` (up to 10.0 ps at SS and 13.9 ps at FF, optimistic). The
+  differences had four causes: `write_timing_model` leaves the derates out of the arcs, the 10 fF output load
+  was counted twice, the read-back pair's clock counted output budgets the other way from the block, and the
+  models have no early output arcs. The views are now written without the output load, and the read-back
+  compares against the block's slacks without derates, with the block's reference-pin counting
+  (doc/integration.rst, Hand-off views). The two scan outputs lack their port wire's resistance in the model,
+  and output hold cannot be modelled; both stay listed, and the agreement is reported, not bounded.
+- An incremental detailed route does not serve: with the wires of six nets removed on the final database, the
+  router's first round took 22 minutes on 7 threads and left 896 markers, and its second round stopped with
+  DRT-1231. Both ECO stages therefore route every net again from its guides.
 
 Open, none of them a sign-off check:
 
-- The Liberty models' port slacks differ from the block's own by more than 5 ps at nearly every port (for
-  example `axil_arready` hold 425.0 ps in the pair against 177.3 ps in the block at SS, release 1.0 run). Both
-  meet the budgets; the cause was not found, and the models' figures are estimates until it is.
-- The routing ECO costs a second full detailed route (119 minutes in the release run), since a new session's
-  router starts again from the guides.
+- The two scan outputs' model gap and the models' missing output hold arcs, above.
+- A functional ECO and the routing ECO each cost a full detailed route (@@ROUTE_MIN@@ minutes for this one).
 
 The surviving mutant 104 changes only the level-1 pointers between a clear and their first write, which
 nothing reads.
@@ -93,33 +107,38 @@ nothing reads.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's
 self-test, checks that the committed case sets are reproduced by their generator, runs
-`signoff run signoff/pscch_dec.toml --only lock,design,bench,coverage,mutants`, takes the flow through placement
+`signoff run signoff/pscch_dec.toml --only lock,design,bench,coverage,mutants` and the same on the ECO's
+configuration (after `make eco-sources` and the patched model's self-test), takes the flow through placement
 (`make ci-flow`), runs `signoff run --early` on the placed database, and holds the placed design to the
-floorplan targets (`make check-floorplan`). It ends with a line `ci: N passed, N failed`. The function run
-and the flow run side by side; a clean rehearsal of d36defc took 1,200 s in `.ci/run` and the CI run of
-a796b92 took 1,170 s, placement setting the time (runs/2026-12-24-closure.rst). Later commits change no stage that
-CI runs (synthesis to placement); CI was not rehearsed again on them.
+floorplan targets (`make check-floorplan`). It ends with a line `ci: N passed, N failed`. @@CI@@
 
 `make signoff` builds everything from a clean checkout: synthesis, floorplan, power grid, scan flops, placement
 (with the scan-enable buffer tree), scan stitching, clock trees, global and detailed routing, the routing ECO
 (the first route extracted, slew buffers where it reads a sink over 290 ps, and every net routed again), the
 second route's extraction and the timing ECO (threshold-voltage swaps only), the final database and GDS, and
-the hand-off views. It then runs
-`signoff run signoff/pscch_dec.toml` and the project's own checks (`make project-checks`): a scan shift through
-all eight chains and a four-state reset simulation in Icarus, the survivor-loop length from the bench,
-utilization, keep-out, pin sides, macro orientation, routing layers, SLVT share and the register file's
-read-through-PE-to-write path on the final database, and the clock trees' insertion delay, skew and crossings
-at SS and FF (`make check-clocks`).
+the hand-off views. It then runs `signoff run signoff/pscch_dec.toml` and the project's own checks
+(`make project-checks`): a scan shift through all eight chains and a four-state reset simulation in Icarus, the
+survivor-loop length from the bench, utilization, keep-out, pin sides, macro orientation, routing layers, SLVT
+share and the register file's read-through-PE-to-write path on the final database, and the clock trees'
+insertion delay, skew and crossings at SS and FF (`make check-clocks`). Then it builds release 1.2's ECO on
+that final database (`make eco-signoff`): the patched sources, their synthesis, the netlist comparison, the
+apply and route stages, extraction, timing ECO, final stage and views in build/eco/flow, then
+`signoff run signoff/pscch_dec_eco.toml` and the same project checks on the ECO's database, netlist and chains
+in build/eco/checks. A whole run from an empty build folder takes over six hours at 14 threads.
 
 Single stages: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `stitch`, `cts`, `global-route`, `route`,
-`fix`, `eco`, `final`, `views`, and `make image` or `make final-image` for the pictures. Each stage depends on a stamp
-(build/flow/stamps/) of the MD5 sums of its input files and the settings that it reads, so a stage runs again
+`fix`, `eco`, `final`, `views`, and `make image` or `make final-image` for the pictures; for the ECO,
+`make eco-sources`, `eco-synth`, `eco-diff`, `eco-apply`, `eco-route`, `eco-final`, `eco-views`, `eco-image` and
+`eco-project-checks`, with `make eco-diff-check` for the comparison's own checks and `make eco-frozen` to write
+the ECO configuration's frozen table again. Each stage depends on a stamp (build/flow/stamps/,
+build/eco/flow/stamps/) of the MD5 sums of its input files and the settings that it reads, so a stage runs again
 only when the content of its inputs changes, not their dates. Everything is built under build/, which may be
 a link to a cache folder.
 
 ## Hand-off views
 
-`make views` writes into build/flow/views/ and reads the views back; a view that fails to load or disagrees
+Release 1.2's views come from the ECO's final database: `make eco-views` writes them into build/eco/flow/views/.
+`make views` still builds release 1.1's into build/flow/views/. Both read the views back; a view that fails to load or disagrees
 with the final database fails the target. `make check-views-bad` shows the read-back failing on three broken
 views.
 
