@@ -180,6 +180,14 @@ foreach leaf $leaves {
         error "no port $source"
       }
       set net [$bterm getNet]
+      # An input port meets logic only through its port buffer, which the sign-off's electrical check asks for
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+          set net [[$inst findITerm Y] getNet]
+          break
+        }
+      }
     }
     register {
       set inst [find_inst $source]
