@@ -108,5 +108,66 @@ Round 12 ended with 0. A first start of this stage was stopped in its first roun
 changed to read the release's extraction (8_fix.spef) rather than the views' SPEF, which is written again, with
 a new date line, whenever the view script changes.
 
+Timing ECO
+----------
+
+The release's timing ECO (flow/eco.tcl, threshold-voltage swaps only) read the ECO's extracted route at -13.7 ps
+setup and -0.7 ps hold and ended at +2.5 ps and +2.2 ps after 33 swaps (31 for setup, 1 for hold, 1 for slew),
+with no clock leaf driver swapped. SLVT cells: 1,094 of 64,349 core cells (1.7%).
+
+Sign-off of dbc75e1
+-------------------
+
+``make signoff NUM_THREADS=14 SIGNOFF_ARGS=--record`` ran on a clean clone of dbc75e1 with a copy of the
+development build folder, so the content stamps kept every stage of both releases. Release 1.1's part ended
+SIGNOFF PASS (27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record) and 17 of 17
+project checks. Its ECO sign-off was stopped, since ``signoff run signoff/pscch_dec_eco.toml -j 4`` had already
+judged the same database in the development build, and the ECO's project checks then ran in the clone
+(``make eco-project-checks``). The ECO's verdict:
+
+::
+
+    SIGNOFF FAIL pscch_dec_eco (not signed off): 27 passed; failed: equiv, electrical, record;
+      not applicable: antenna, rebuilt, levels, faults
+    ERROR equiv   error registers: 3 of 9577 registers' next states are undecided: u_scl.u_path_state.syndrome[21]_reg,
+                  u_scl.u_path_state.syndrome[22]_reg, u_scl.u_path_state.syndrome[7]_reg
+    FAIL  electrical  fail port_buffers: 1 ports meet logic with no buffer or pad between: res_ready
+    ERROR record  runs/signoff.csv has no row for pscch_dec_eco: run once with --record, and commit it
+
+The frozen check passed every item, with every except name matching a change (8 removed cone cells under
+placement, 4 flops under the clock tree), and the goals held: 38 cells added (at most 38), 0 moved. The
+signoff command counted 8 cells removed, 32 resized (the timing ECO's swaps) and 33,676 nets rerouted.
+
+* ``port_buffers``: the apply stage wired the event gates straight to the ``res_ready`` port net. Since 40ea620 a
+  port leaf takes the port buffer's output. A trial of the fixed stage adds 36 cells and no delay cell, since
+  the buffer's delay lifts ``decode_fail_stretch_reg/D`` from +1.3 ps to +15.1 ps hold. The fixed stage has not
+  been routed: its route was started and stopped in its first round, to leave the machine to the CI rehearsal.
+* ``equiv``: the three syndrome registers are not touched by the ECO. The patched synthesis mapped
+  ``u_path_state`` differently (Yosys's name counter moves with any change, and ABC follows the order), and the
+  check's SAT sweep gives up on these XOR cones. ``patience = 4`` in a trial copy of the configuration left the
+  same three undecided. flow/eco_diff.py proves the same registers equal between the two synthesized netlists
+  with ABC ``iprove``.
+
+ECO figures against release 1.1 (sign-off command; slacks rest on the SRAMs' typical views and are estimates):
+
+====================================  ================================  ================================
+figure                                release 1.2 ECO, dbc75e1          release 1.1, c6558ba
+====================================  ================================  ================================
+setup func SS / TT / FF               +2.5 / +206.2 / +270.7 ps         +4.3 / +224.5 / +283.0 ps
+setup shift SS / TT / FF              +4.34 / +4.54 / +4.63 ns          +4.36 / +4.56 / +4.63 ns
+hold SS / TT / FF, both modes         +5.6 / +5.0 / +3.1 ps             +3.7 / +3.6 / +2.6 ps
+routing, DRC, LVS                     0 markers, pass, pass             0 markers, pass, pass
+synthesized / placed cells            57,659 / 64,622                   57,540 / 64,592
+wire length                           500,745 um                        499,568 um
+power at TT (estimate)                47.0 mW                           47.0 mW
+IR drop VDD / VSS (estimate)          1.45% / 1.33%                     1.45% / 1.33%
+====================================  ================================  ================================
+
+@@CHECKS@@
+
 Stage times
 -----------
+
+On the development build, 12 to 14 threads, with other runs beside them: ECO synthesis 1.5 minutes, netlist
+comparison 46 s, apply stage 2 minutes, detailed route 103 minutes, extraction 1 minute, timing ECO 3 minutes,
+final stage 1.5 minutes, views 5 minutes; the ECO sign-off run took 49 minutes on 4 threads beside the release's.

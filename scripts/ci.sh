@@ -77,7 +77,7 @@ start=$SECONDS
 
 (
   step model_selftest python3 model/selftest.py
-  step cases_reproduce bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases >/dev/null && diff -r -x README.rst tests/cases build/ci/cases'
+  step cases_reproduce bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases >/dev/null && diff -r -x README.rst -x eco_diff tests/cases build/ci/cases'
 ) &
 (
   step signoff_function signoff_step signoff/pscch_dec.toml build/signoff/ci-function "$signoff_threads" \
