@@ -8,7 +8,12 @@ inside (three 256x128 and three 64x256 at a list size of four). It runs at 900 M
 100 C) with a 450 MHz configuration clock from the same source.
 
 Release 1.1 (commit c6558ba) is signed off: its ``make signoff`` run ended SIGNOFF PASS with every applicable
-check passed. Release 1.0 (3903af3) was not signed off (routing, LVS and the slew limit were open).
+check passed, and the run of dbc75e1 signed it off again. Release 1.2 adds the DECODE_FAIL interrupt bit as an
+ECO on release 1.1's database, with no change to ports, pins, outline, macros or the clock tree's structure. It
+is not signed off yet: on dbc75e1 its sign-off failed on equivalence (three untouched CRC syndrome registers left
+undecided) and on ``res_ready`` reaching logic without its port buffer, whose fix is not routed yet
+(runs/2026-12-25-decode-fail-eco.rst). Until it is, integrate release 1.1's views. Release 1.0 (3903af3) was not
+signed off (routing, LVS and the slew limit were open).
 
 The figures below come from the release 1.1 run (runs/2026-12-25-routing-eco.rst) and from ``make
 project-checks`` on its final database, unless a row names the release 1.0 run (runs/2026-12-24-closure.rst),
@@ -304,9 +309,9 @@ sensor placed inside it.
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database into the views folder of the build folder
-(``build/flow/views``) and reads them back in fresh sessions. In a clean build folder it runs the whole flow
-first.
+``make views`` builds release 1.1's views from its final database into ``build/flow/views`` and reads them back
+in fresh sessions. ``make eco-views`` does the same for release 1.2 from the ECO's final database, into
+``build/eco/flow/views``. In a clean build folder each runs the whole flow first.
 
 ===============  =======================  ===============================================================
 view             file                     notes

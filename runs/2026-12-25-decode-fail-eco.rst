@@ -163,7 +163,12 @@ power at TT (estimate)                47.0 mW                           47.0 mW
 IR drop VDD / VSS (estimate)          1.45% / 1.33%                     1.45% / 1.33%
 ====================================  ================================  ================================
 
-@@CHECKS@@
+``make eco-project-checks`` in the run of dbc75e1 passed 17 of 17: 8 chains of 1,196 to 1,201 flops and 4 lockup
+latches, 2,410 shift cycles with 86,327 checks and 0 errors, no unknown control output after reset in the
+netlist or the RTL, a survivor loop of 7 cycles, utilization 51.5%, SLVT 1.7% (1,094 of 64,622 cells), the
+register file path +2.5 ps at SS (release 1.1: +8.3 ps), clk at SS 343.4 ps mean with 109.8 ps skew and cfg_clk
+360.7 ps with 43.4 ps, and the crossings' worst slack +29.8 ps setup (SS) and +10.1 ps hold (FF). The release 1.1
+part of the same run passed 17 of 17 on its own database.
 
 Stage times
 -----------
@@ -171,3 +176,16 @@ Stage times
 On the development build, 12 to 14 threads, with other runs beside them: ECO synthesis 1.5 minutes, netlist
 comparison 46 s, apply stage 2 minutes, detailed route 103 minutes, extraction 1 minute, timing ECO 3 minutes,
 final stage 1.5 minutes, views 5 minutes; the ECO sign-off run took 49 minutes on 4 threads beside the release's.
+The run of dbc75e1 in the clone took 64 minutes: release 1.1's sign-off and project checks, the stopped ECO
+sign-off and the ECO's project checks.
+
+Not done or not checked
+-----------------------
+
+* The ECO's sign-off verdict comes from ``signoff run signoff/pscch_dec_eco.toml -j 4`` in the development build
+  on dbc75e1's database, not from the ``make signoff`` of the clone, which was stopped in that step. Both read the
+  same database and configuration.
+* The ECO has no row in runs/signoff.csv yet, since its only full sign-off run did not record.
+* The apply stage of 40ea620 (port buffer) was tried alone, not routed or signed off.
+* The three undecided registers rest on flow/eco_diff.py's ``iprove`` proof between the two synthesized
+  netlists and on release 1.1's own equivalence proof of its database; the ECO left their cones untouched.
