@@ -6,9 +6,9 @@ after one to three passes. It is made as an ECO on release 1.1's final database 
 c6558ba, built again by ``make``), with the RTL, bench and model changes as patches in eco/ applied to a copy
 under build/eco/src. Every ECO stage writes to build/eco/flow (flow/eco.mk).
 
-The figures here come from the development build of this session, which holds release 1.1's stages as the
+The figures here come from a development build folder, which holds release 1.1's stages as the
 release run of c6558ba built them (the content stamps kept every stage) and built the ECO's stages on the
-commits named below. The release run of the final commit is in the last section.
+commits named below. The run of dbc75e1 is under "Sign-off of dbc75e1".
 
 Netlist comparison
 ------------------

@@ -70,7 +70,8 @@ def main(cells_path, log_path, out_path):
     lines.append("max = 0")
     with open(out_path, "w") as file:
         file.write("\n".join(lines) + "\n")
-    print(f"wrote {out_path}: {len(removed)} removed cone cells and {len(flops)} flops excepted, {len(swapped)} clock leaf swaps, at most {added} added")
+    print(f"wrote {out_path}: {len(removed)} removed cone cells and {len(flops)} flops excepted, "
+          f"{len(swapped)} clock leaf swaps, at most {added} added")
 
 
 if __name__ == "__main__":

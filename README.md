@@ -36,7 +36,7 @@ runs/2026-12-25-decode-fail-eco.rst.
 
 The release 1.2 run is `make signoff NUM_THREADS=14 SIGNOFF_ARGS=--record` on a clean clone of dbc75e1 with a
 copy of the development build folder, whose content stamps kept every stage: release 1.1's stages as the
-release run of c6558ba built them, and the ECO's stages as this session built them on the commits of
+release run of c6558ba built them, and the ECO's stages as the development build made them on the commits of
 runs/2026-12-25-decode-fail-eco.rst. Its release 1.1 part ran to the end. Its ECO sign-off was stopped, because
 `signoff run signoff/pscch_dec_eco.toml` had judged the same database in the development build, and the ECO's
 project checks ran in the clone. Rows below name their run.
