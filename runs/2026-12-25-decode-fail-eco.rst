@@ -179,6 +179,14 @@ final stage 1.5 minutes, views 5 minutes; the ECO sign-off run took 49 minutes o
 The run of dbc75e1 in the clone took 64 minutes: release 1.1's sign-off and project checks, the stopped ECO
 sign-off and the ECO's project checks.
 
+CI
+--
+
+A rehearsal of ``.ci/run`` on f650992 from a clean clone with an empty HOME passed 7 of 7 steps in 1,342 s: the
+flow to placement 1,289 s, and beside it the release's function checks (238 s) and then the ECO's (264 s). A
+rehearsal of e8873db had failed ``cases_reproduce``, whose comparison with the generated case sets met
+tests/cases/eco_diff; the comparison now leaves that folder out.
+
 Not done or not checked
 -----------------------
 
