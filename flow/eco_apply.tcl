@@ -743,17 +743,13 @@ connect_supplies
 check_supplies
 global_route -end_incremental -congestion_report_file $build_dir/2_apply_congestion.rpt
 
-# The changed nets lose their wires, and the detailed route of the next stage routes them
-set rerouted 0
+# The changed nets, for the run record; the route stage removes every signal wire and routes all nets again
+set changed 0
 set file [open $build_dir/2_apply.nets.txt w]
 foreach name [lsort [dict keys $touched_nets]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+  if {[$block findNet $name] eq "NULL"} continue
   puts $file $name
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
+  incr changed
 }
 close $file
 
@@ -777,5 +773,5 @@ foreach entry $added {
 }
 puts "cells added: [llength $added] ([join [lmap {kind count} $kinds {list $kind $count}] {, }])"
 puts "cells removed: [llength $removed] dead, [llength $fill_removed] fill; single-site fillers added: $fill_added"
-puts "nets to route: $rerouted"
+puts "nets changed: $changed"
 write_stage $out_odb

@@ -360,9 +360,11 @@ foreach port [get_ports *] {
 }
 
 # Port slacks of each carrier against the budgets, and the difference from the block's own slack at that port
-# (from the final database with its parasitics), which must stay within the tolerance. The model's output arcs
-# hold the latest path alone, since write_timing_model writes no early arcs, so the hold slack of an output
-# comes from that path. It is not compared, and its excess over the block's is printed instead.
+# (from the final database with its parasitics), reported against the tolerance but not yet held to it: the
+# model's output arcs take the load at the driver, so the resistance of a long port wire in front of the load is
+# missing, and scan_out[2] and scan_out[7] read up to 14 ps optimistic. The output arcs also hold the latest path
+# alone, since write_timing_model writes no early arcs, so the hold slack of an output comes from that path. It
+# is not compared, and its excess over the block's is printed instead.
 set tolerance 5.0
 set worst {}
 set derate_share {}
@@ -426,7 +428,4 @@ check ${part}_pair_slack [expr {$timed && ![llength $missing] && [tcl::mathfunc:
   [format "%d port slacks of two instances against the budgets, %d block ports not in the pair; worst setup %.1f ps, hold %.1f ps" $timed [llength $missing] \
     [tcl::mathfunc::min {*}[dict values [dict filter $worst key *max]]] \
     [tcl::mathfunc::min {*}[dict values [dict filter $worst key *min]]]]
-# The model's output arcs take the load at the driver, so the resistance of a long port wire in front of the
-# load is missing, and scan_out[2] and scan_out[7] read up to 14 ps optimistic; the agreement is reported for the
-# documents and is not yet held to a bound
 finish
