@@ -35,24 +35,52 @@ $(ECO_SRC)/.patched: $(ECO_STAMPS)/sources.md5
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
-# Synthesis of the patched copy with release 1.1's script and settings
+# Synthesis. flow/eco_synth.tcl runs release 1.1's script (flow/synth.tcl) split at its flatten command: first on
+# release 1.1's RTL, for its mapped modules (its netlist must equal release 1.1's byte for byte), then on the patched
+# copy, for the patched RTL's flat netlist (patched/1_synth.v) and the ECO's netlist (1_synth.v), in which every
+# module of an unchanged source file keeps release 1.1's mapping. The ECO's netlist is proven equal to the flat one
+# point by point before the comparison with release 1.1 reads it.
 $(ECO_RTL): $(ECO_SRC)/.patched ;
+ECO_SETTINGS_0_release_synth = LIST_SIZE=$(LIST_SIZE) ABC_DELAY=$(ABC_DELAY)
+$(ECO_STAMPS)/0_release_synth.md5: $(RTL) $(RELEASE_FLOW)/1_synth.v design.json flow/synth.tcl flow/eco_synth.tcl \
+  flow/setup.tcl
+$(ECO_FLOW)/release/1_synth.mapped.il: $(ECO_STAMPS)/0_release_synth.md5
+	@mkdir -p $(ECO_FLOW)/release $(ECO_FLOW)/logs
+	env FLOW_BUILD=$(ECO_FLOW) ECO_SYNTH_RELEASE=$(ECO_FLOW)/release/1_synth SYNTH_OUT=$(ECO_FLOW)/release/1_synth \
+		yosys -c flow/eco_synth.tcl -l $(ECO_FLOW)/logs/0_release_synth.log > /dev/null \
+		|| (tail -20 $(ECO_FLOW)/logs/0_release_synth.log; rm -f $@; exit 1)
+	cmp $(ECO_FLOW)/release/1_synth.v $(RELEASE_FLOW)/1_synth.v \
+		|| { echo "release 1.1's synthesis, split at flatten, did not give release 1.1's netlist"; rm -f $@; exit 1; }
+
 ECO_SETTINGS_1_synth = LIST_SIZE=$(LIST_SIZE) ABC_DELAY=$(ABC_DELAY)
-$(ECO_STAMPS)/1_synth.md5: $(ECO_RTL) design.json flow/synth.tcl flow/setup.tcl flow/units.py
-$(ECO_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.hierarchy.tsv &: $(ECO_STAMPS)/1_synth.md5
-	@mkdir -p $(ECO_FLOW)/logs
-	env FLOW_BUILD=$(ECO_FLOW) SYNTH_FILES="$(ECO_RTL)" yosys -c flow/synth.tcl -l $(ECO_FLOW)/logs/1_synth.log \
-		> /dev/null || (tail -20 $(ECO_FLOW)/logs/1_synth.log; exit 1)
+$(ECO_STAMPS)/1_synth.md5: $(ECO_RTL) $(RTL) $(ECO_FLOW)/release/1_synth.mapped.il design.json flow/synth.tcl \
+  flow/eco_synth.tcl flow/eco_hybrid.py flow/setup.tcl flow/units.py
+$(ECO_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.hierarchy.tsv $(ECO_FLOW)/patched/1_synth.v &: $(ECO_STAMPS)/1_synth.md5
+	@mkdir -p $(ECO_FLOW)/patched $(ECO_FLOW)/logs
+	env FLOW_BUILD=$(ECO_FLOW) SYNTH_FILES="$(ECO_RTL)" SYNTH_OUT=$(ECO_FLOW)/patched/1_synth \
+		ECO_SYNTH_HYBRID=$(ECO_FLOW)/1_synth ECO_RELEASE_MAPPED=$(ECO_FLOW)/release/1_synth.mapped.il \
+		yosys -c flow/eco_synth.tcl -l $(ECO_FLOW)/logs/1_synth.log > /dev/null \
+		|| (tail -20 $(ECO_FLOW)/logs/1_synth.log; rm -f $(ECO_FLOW)/1_synth.v; exit 1)
+	grep -E '^(modules of changed source files|modules: )' $(ECO_FLOW)/logs/1_synth.log
 	python3 flow/units.py $(ECO_FLOW)/1_synth.stat.json --hierarchy $(ECO_FLOW)/1_synth.hierarchy.tsv \
 		| tee $(ECO_FLOW)/1_synth.units.txt
+
+$(ECO_STAMPS)/synth_equal.md5: $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/patched/1_synth.v $(ECO_FLOW)/release_cells.tsv \
+  flow/eco_diff.py flow/eco_liberty.tcl flow/setup.tcl
+$(ECO_FLOW)/synth_equal/summary.txt: $(ECO_STAMPS)/synth_equal.md5
+	@mkdir -p $(ECO_FLOW)/logs
+	python3 flow/eco_diff.py --old $(ECO_FLOW)/1_synth.v --new $(ECO_FLOW)/patched/1_synth.v --expect-equal \
+		--liberty $$(tclsh flow/eco_liberty.tcl) --db-cells $(ECO_FLOW)/release_cells.tsv --out $(ECO_FLOW)/synth_equal \
+		> $(ECO_FLOW)/logs/synth_equal.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/synth_equal.log; rm -f $@; exit 1)
+	tail -n 1 $(ECO_FLOW)/logs/synth_equal.log
 
 # Cells of release 1.1's final database, and the comparison of the two netlists
 $(ECO_STAMPS)/release_cells.md5: $(RELEASE_FLOW)/9_final.odb flow/eco_list.tcl $(COMMON)
 $(ECO_FLOW)/release_cells.tsv: $(ECO_STAMPS)/release_cells.md5
 	$(call eco_stage,flow/eco_list.tcl,release_cells,ECO_RELEASE_ODB=$(RELEASE_FLOW)/9_final.odb)
 
-$(ECO_STAMPS)/diff.md5: $(RELEASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/release_cells.tsv flow/eco_diff.py \
-  flow/eco_liberty.tcl flow/setup.tcl
+$(ECO_STAMPS)/diff.md5: $(RELEASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/synth_equal/summary.txt \
+  $(ECO_FLOW)/release_cells.tsv flow/eco_diff.py flow/eco_liberty.tcl flow/setup.tcl
 $(ECO_FLOW)/diff/points.tsv: $(ECO_STAMPS)/diff.md5
 	@mkdir -p $(ECO_FLOW)/logs
 	python3 flow/eco_diff.py --old $(RELEASE_FLOW)/1_synth.v --new $(ECO_FLOW)/1_synth.v \
@@ -130,7 +158,7 @@ $(ECO_VIEWS)/check_views.ok: $(ECO_STAMPS)/check_views.md5
 .PHONY: eco-sources eco-synth eco-diff eco-apply eco-route eco-final eco-views eco-image eco-project-checks \
   eco-signoff
 eco-sources: $(ECO_SRC)/.patched
-eco-synth: $(ECO_FLOW)/1_synth.v
+eco-synth: $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/synth_equal/summary.txt
 eco-diff: $(ECO_FLOW)/diff/points.tsv
 eco-apply: $(ECO_FLOW)/2_apply.odb
 eco-route: $(ECO_FLOW)/8_fix.odb

@@ -917,6 +917,8 @@ def main():
     parser.add_argument('--db-cells', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--conflicts', type=int, default=20000)
+    parser.add_argument('--expect-equal', action='store_true',
+                        help='fail unless every compare point is proven equal and none is new')
     arguments = parser.parse_args()
     started = time.time()
     log = []
@@ -1258,6 +1260,9 @@ def main():
     print('\n'.join(lines[:8]))
     print('eco_diff: %d points differ or are new, %d cells added, %.1f s'
           % (len(point_rows), len(cell_rows), time.time() - started))
+    if arguments.expect_equal and point_rows:
+        fail('%d points differ or are new where the netlists should be equal, first %s'
+             % (len(point_rows), ' '.join(str(field) for field in point_rows[0][:2])))
 
 
 if __name__ == '__main__':

@@ -14,6 +14,9 @@ related_clocks = [["clk", "cfg_clk"]]
 flow_build = "build/eco/flow"
 odb_stage = "9_final"
 
+# files.synth is the ECO's synthesis of the patched RTL (flow/eco_synth.tcl): every module of an unchanged source
+# file as release 1.1 mapped it, cfg_regs and the top level as the patched RTL maps them; make proves it equal,
+# point by point, to the patched RTL's flat synthesis before any stage reads it.
 [files]
 synth = "build/eco/flow/1_synth.v"
 odb = "$flow_build/$odb_stage.odb"

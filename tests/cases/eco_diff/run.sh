@@ -54,6 +54,36 @@ sed '/DFFHQNx1_ASAP7_75t_L r2 (/,/);/d' $cases/new.v > $work/missing.v
 run $cases/old.v $work/missing.v $cases/cells.tsv $work/missing
 check "missing flop fails" "[ $? -ne 0 ] && grep -q 'r2 of the old netlist is missing' $work/missing.log"
 
+# --expect-equal: fails on the small pair, passes on a netlist against itself
+python3 flow/eco_diff.py --old $cases/old.v --new $cases/new.v --liberty $libs --db-cells $cases/cells.tsv \
+  --out $work/expect_diff --expect-equal > $work/expect_diff.log 2>&1
+check "expect-equal fails on the small pair" "[ $? -ne 0 ] && grep -q 'points differ or are new where the netlists should be equal' $work/expect_diff.log"
+python3 flow/eco_diff.py --old $cases/old.v --new $cases/old.v --liberty $libs --db-cells $cases/cells.tsv \
+  --out $work/expect_same --expect-equal > $work/expect_same.log 2>&1
+check "expect-equal passes on equal netlists" "[ $? -eq 0 ]"
+
+# flow/eco_hybrid.py: the changed top from the patched design, the child from release 1.1's
+hybrid() {
+  python3 flow/eco_hybrid.py --release "$1" --patched "$2" --changed $3 --out "$4" > "$4.log" 2>&1
+}
+hybrid $cases/release.il $cases/patched.il top $work/hybrid.il
+check "hybrid runs" "[ $? -eq 0 ]"
+check "hybrid takes the changed top and release's child" "grep -q 'OR2x2_ASAP7_75t_R' $work/hybrid.il &&
+  grep -q 'release_g2' $work/hybrid.il && ! grep -q 'AND2x2_ASAP7_75t_R' $work/hybrid.il && ! grep -q 'patched_g2' $work/hybrid.il"
+sed 's/  wire output 2 \\y/  wire output 2 \\y\n  wire input 3 \\c/' $cases/patched.il > $work/ports.il
+hybrid $cases/release.il $work/ports.il top $work/ports_out.il
+check "child with other ports fails" "[ $? -ne 0 ] && grep -q 'has other ports' $work/ports_out.il.log"
+hybrid $cases/release.il $cases/patched.il nosuch $work/unknown_out.il
+check "unknown changed module fails" "[ $? -ne 0 ] && grep -q 'is not in the design' $work/unknown_out.il.log"
+sed 's/^end$/end_of_module/' $cases/patched.il > $work/garbled.il
+hybrid $cases/release.il $work/garbled.il top $work/garbled_out.il
+check "unended module fails" "[ $? -ne 0 ] && grep -q 'does not end' $work/garbled_out.il.log"
+
+# flow/eco_synth.tcl stops on a synthesis script that it cannot split at one flatten command
+grep -v '^flatten$' flow/synth.tcl > $work/synth_no_flatten.tcl
+env ECO_SYNTH_SCRIPT=$work/synth_no_flatten.tcl yosys -c flow/eco_synth.tcl > $work/no_flatten.log 2>&1
+check "synthesis script without flatten fails" "[ $? -ne 0 ] && grep -q \"expected exactly one line 'flatten'\" $work/no_flatten.log"
+
 # Synthesized netlists, with one gate of the path metric sort changed in the old one
 if [ -f "$old_netlist" ] && [ -f "$new_netlist" ]; then
   flop=$(python3 - "$old_netlist" $work/mutated.v <<'PY'
