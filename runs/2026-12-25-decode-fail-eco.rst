@@ -10,15 +10,40 @@ The figures here come from a development build folder, which holds release 1.1's
 release run of c6558ba built them (the content stamps kept every stage) and built the ECO's stages on the
 commits named below. The run of dbc75e1 is under "Sign-off of dbc75e1".
 
+ECO synthesis
+-------------
+
+Release 1.1's synthesis script maps each module on its own and flattens afterwards, but Yosys numbers its
+internal objects with one counter for the whole design and the script sorts them by name ahead of ABC, so a
+change in one module moves the mapping of modules mapped after it. Synthesized alone, the patched RTL gave
+cones that differ in structure at 2,472 of 11,180 compare points, and the sign-off command's SAT sweep left three
+CRC syndrome registers of ``u_path_state`` undecided (1,127 s; the run of dbc75e1 below).
+
+``flow/eco_synth.tcl`` (``make eco-synth``) runs ``flow/synth.tcl`` itself, split at its ``flatten`` command,
+and writes the mapped modules between the two parts: on release 1.1's RTL, whose flat netlist equals release
+1.1's byte for byte (``cmp`` in the make rule), and on the patched copy. ``flow/eco_hybrid.py`` then takes the
+modules of the two changed source files (``cfg_regs`` and the top level) from the patched mapping and the other
+170 modules and the Liberty black boxes from release 1.1's, and the second part of the script flattens the
+result. That netlist is the ECO's files.synth; ``flow/eco_diff.py --expect-equal`` proves it equal to the flat
+synthesis of the patched RTL before the comparison with release 1.1 reads it:
+
+::
+
+    Compare points: 11184 in the old netlist, 11184 in the new one
+      equal by structure 8834, equal by SAT 2350, different by SAT 0, undecided 0
+    eco_diff: 0 points differ or are new, 0 cells added, 48.4 s
+
+With it, ``signoff run signoff/pscch_dec_eco.toml --only equiv`` on the database of dbc75e1 passed in 38 s.
+
 Netlist comparison
 ------------------
 
-The patched RTL was synthesized with release 1.1's unchanged script. Yosys's name counter moves with any change,
-so ABC mapped every module a little differently, and 2,472 of 11,180 compare points had cones that differ in
-structure. ``flow/eco_diff.py`` cuts both netlists at flops, ports, ties, macro outputs and clock gates,
-expands the cells from their Liberty functions into one structurally hashed AIG, and sends the open points to
-one ABC SAT sweep and, for what stays open, to ABC ``iprove``. A cone stops at the first net proven equal to the
-output of a cell that the database still holds.
+``flow/eco_diff.py`` cuts both netlists at flops, ports, ties, macro outputs and clock gates, expands the cells
+from their Liberty functions into one structurally hashed AIG, and sends the open points to one ABC SAT sweep
+and, for what stays open, to ABC ``iprove``. A cone stops at the first net proven equal to the output of a cell
+that the database still holds. Against the ECO synthesis, 11,058 points are equal by structure and 120 (in
+``cfg_regs`` and the top level) by SAT; the cones, their cells and leaves are the same, file for file, as
+against the patched RTL's flat synthesis, which the database of dbc75e1 was built from:
 
 ::
 
@@ -27,7 +52,7 @@ output of a cell that the database still holds.
       port            119 checked, 1 differs, 0 new
       macro_pin      1206 checked, 0 differs, 0 new
       gate_enable     282 checked, 0 differs, 0 new
-      equal by structure 8708, equal by SAT 2470, different by SAT 2, undecided 0
+      equal by structure 11058, equal by SAT 120, different by SAT 2, undecided 0
 
 =====================================  ===========  ==================
 point                                  cone cells   after reuse
@@ -41,9 +66,11 @@ port ``irq``                           5            2
 =====================================  ===========  ==================
 
 The union is 32 combinational cells and the four new flops; the cones read 30 nets of database cells, 7 flop
-outputs and the ``res_ready`` port. The comparison takes 46 s. ``make eco-diff-check`` shows it failing on a
+outputs and the ``res_ready`` port. The comparison takes 22 s. ``make eco-diff-check`` shows it failing on a
 garbled line, an unknown cell, a changed clock and a missing flop, and finding a gate changed in an unrelated
-module (12 of 12 checks).
+module; ``--expect-equal`` failing on a pair that differs; ``flow/eco_hybrid.py`` taking the right modules and
+failing on a changed port, an unknown module and an unended module; and ``flow/eco_synth.tcl`` stopping on a
+script without ``flatten`` (20 of 20 checks).
 
 Apply stage
 -----------
