@@ -108,10 +108,12 @@ D6     New flops behind ``res_ready`` (minimum input delay  moderate  The ECO st
        cells-added goal bounded by the cones.                         counted.
 =====  ===================================================  ========  ===========================================  ==============================
 
-On the run of dbc75e1 (runs/2026-12-25-decode-fail-eco.rst) the frozen check passed with every listed name
-matching a change (D1), the equivalence check proved ``irq`` and every output and left three untouched CRC
-syndrome registers undecided (D2 holds; the release is not signed off on that check), the patched bench passed
-on the RTL and on both netlists at both phases of the clock pair and the scan shift simulation passed with chain
-3 at 1,201 flops (D3), the framing case and the model's self-test passed (D4), the ECO's project checks ran in
-build/eco beside release 1.1's 17 of 17 (D5), and the hold step added two delay cells, after which hold passed
-in both modes at +3.1 ps (D6).
+On the run of 54e94dc (runs/2026-12-25-decode-fail-eco.rst), whose ECO sign-off ended SIGNOFF PASS, the frozen
+check passed with every listed name matching a change (D1); the equivalence check proved ``irq``, every output
+and all 9,577 registers equal to the ECO's synthesis (D2; on dbc75e1 three untouched CRC syndrome registers were
+left undecided, until the ECO synthesis kept release 1.1's mapping of unchanged modules); the patched bench
+passed on the RTL and on both netlists at both phases of the clock pair, and the scan shift simulation passed
+with chain 3 at 1,201 flops (D3); the framing case and the model's self-test passed (D4); the ECO's project
+checks passed 17 of 17 in build/eco beside release 1.1's 17 of 17 in the same run (D5); and the hold step found
+every new endpoint above its 15 ps margin in both modes, so no delay cell went in, and hold passed in both modes
+at +2.5 ps (D6).

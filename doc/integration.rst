@@ -7,12 +7,13 @@ here is for one instance. The block is a 270.0 x 135.0 um rectangle, long east t
 inside (three 256x128 and three 64x256 at a list size of four). It runs at 900 MHz at the SS corner (0.63 V,
 100 C) with a 450 MHz configuration clock from the same source.
 
-Release 1.1 (commit c6558ba) is signed off: its ``make signoff`` run ended SIGNOFF PASS with every applicable
-check passed, and the run of dbc75e1 signed it off again. Release 1.2 adds the DECODE_FAIL interrupt bit as an
-ECO on release 1.1's database, with no change to ports, pins, outline, macros or the clock tree's structure. It
-is not signed off yet: on dbc75e1 its sign-off failed on equivalence (three untouched CRC syndrome registers left
-undecided) and on ``res_ready`` reaching logic without its port buffer, whose fix is not routed yet
-(runs/2026-12-25-decode-fail-eco.rst). Until it is, integrate release 1.1's views. Release 1.0 (3903af3) was not
+Release 1.2 (commit 54e94dc) is signed off, and release 1.1 (commit c6558ba) with it: one ``make signoff`` run
+of 54e94dc ended SIGNOFF PASS for both configurations, with every applicable check passed
+(runs/2026-12-25-decode-fail-eco.rst). Release 1.2 adds the DECODE_FAIL interrupt bit as an ECO on release
+1.1's database, with no change to ports, pins, pin order, outline, macros or the clock tree's structure: 36
+cells added (the new logic and four scan flops), 8 removed, none moved. Integrate release 1.2's views (``make
+eco-views``); the figures below are release 1.1's unless a row says otherwise, and release 1.2's differ from
+them slightly (setup at TT by 28 ps, at SS by 1 ps; the README's targets table has both). Release 1.0 (3903af3) was not
 signed off (routing, LVS and the slew limit were open).
 
 The figures below come from the release 1.1 run (runs/2026-12-25-routing-eco.rst) and from ``make
@@ -256,6 +257,9 @@ scan shift simulation  8 chains, 2,402 cycles, 86,235 checks, 0 errors  ``make p
                                                                         release run
 chain lengths          1,196 to 1,197 flops, 9,573 in all, 4 lockup     as above
                        latches
+release 1.2            chain 3 at 1,201 flops (the four new flops),     ``make eco-project-checks``,
+                       9,577 in all; 2,410 cycles, 86,327 checks, 0     run of 54e94dc
+                       errors
 =====================  ===============================================  =======================
 
 In functional mode the SoC must hold ``scan_en`` low. ``scan_out`` is low in the RTL and driven by the chains

@@ -8,7 +8,8 @@ under build/eco/src. Every ECO stage writes to build/eco/flow (flow/eco.mk).
 
 The figures here come from a development build folder, which holds release 1.1's stages as the
 release run of c6558ba built them (the content stamps kept every stage) and built the ECO's stages on the
-commits named below. The run of dbc75e1 is under "Sign-off of dbc75e1".
+commits named below. Release 1.2 was signed off by the run of 54e94dc ("Sign-off of 54e94dc"); the first
+build of the ECO, on dbc75e1, failed sign-off ("Sign-off of dbc75e1").
 
 ECO synthesis
 -------------
@@ -77,7 +78,9 @@ Apply stage
 
 ``flow/eco_apply.tcl`` (stage 2_apply) brings the cones into the database, moves the D pin of
 ``axil_rdata[1]_reg`` and the driver behind ``irq``'s port buffer to them, and removes the 8 gates left without
-a load (``place2726``, ``place4994`` and six ``u_cfg_regs`` cells). Each new cell takes the place of a run of
+a load (``place2726``, ``place4994`` and six ``u_cfg_regs`` cells). A cone leaf on a port takes the output of
+the port's buffer (since 40ea620; on dbc75e1 the event gates read the ``res_ready`` net itself, and the
+sign-off command's ``port_buffers`` item failed). Each new cell takes the place of a run of
 fill cells on a row within 30 um of the mean of its neighbours, and the rest of the run is filled with
 single-site fillers (67 fill cells out, 93 in), so no other cell moves. The new flops sit on the leaf of the
 nearest ungated flop of their own clock and join chain 3 between two ungated flops of that clock:
@@ -85,7 +88,7 @@ nearest ungated flop of their own clock and join chain 3 between two ungated flo
 ::
 
     decode_fail_pulse_reg on clock leaf clknet_leaf_136_clk_regs (clk, beside u_scl.u_ctrl.sums_pre_word\[3\]_reg)
-    decode_fail_stretch_reg on clock leaf clknet_leaf_136_clk_regs (clk, beside u_scl.u_ctrl.sums_pre_word\[3\]_reg)
+    decode_fail_stretch_reg on clock leaf clknet_leaf_136_clk_regs (clk, beside u_scl.u_regfile.sums_read_word\[3\]_reg)
     u_cfg_regs.decode_fail_enable_reg on clock leaf net5680 (cfg_clk, beside u_cfg_regs.frame_error_enable_reg)
     u_cfg_regs.decode_fail_status_reg on clock leaf net5680 (cfg_clk, beside u_cfg_regs.frame_error_enable_reg)
 
@@ -94,20 +97,23 @@ flop behind a clock gate. OpenROAD's timer found no path through those scan inpu
 the functional session with ``scan_en`` at 1 and a shift-mode session), so the hold step could not judge them,
 and the stage now keeps new flops between ungated flops.
 
-The hold step reads the release's extraction and estimates the new nets. Two endpoints were under the 15 ps
-margin in the functional mode, and one delay cell each took them over:
+The hold step reads the release's extraction and estimates the new nets. On the stage of 54e94dc every new
+endpoint met the 15 ps margin in both modes, so no delay cell went in (on dbc75e1, without the port buffer's
+delay, ``decode_fail_stretch_reg/D`` read 1.3 ps and ``decode_fail_pulse_reg/D`` 13.1 ps, and two delay cells
+were added):
 
 ::
 
-    hold func pass 1: decode_fail_pulse_reg/D 13.1 ps
-    hold func pass 1: decode_fail_stretch_reg/D 1.3 ps
-    hold func pass 2: decode_fail_pulse_reg/D 54.3 ps
-    hold func pass 2: decode_fail_stretch_reg/D 42.9 ps
+    hold func pass 1: decode_fail_pulse_reg/D 26.9 ps
+    hold func pass 1: decode_fail_stretch_reg/D 15.1 ps
+    hold func pass 1: u_cfg_regs.decode_fail_enable_reg/D 57.5 ps
+    hold func pass 1: u_cfg_regs.decode_fail_status_reg/D 37.2 ps
+    hold func pass 1: u_cfg_regs.axil_rdata\[1\]_reg/D 49.6 ps
     hold shift pass 1: decode_fail_pulse_reg/SI 15.0 ps
     hold shift pass 1: u_cfg_regs.decode_fail_status_reg/SI 64.6 ps
 
-Cells added: 38 (32 cone cells, 4 scan flops, 2 delay cells), no lockup latch, since every new flop is in its
-own clock's segment. Chain 3 grows by four flops to 1,201; the others stay at 1,196 and 1,197.
+Cells added: 36 (32 cone cells, 4 scan flops), no lockup latch, since every new flop is in its own clock's
+segment; 57 fill cells out. Chain 3 grows by four flops to 1,201; the others stay at 1,196 and 1,197.
 
 Routing
 -------
@@ -121,36 +127,81 @@ after 22 minutes with 896 markers and 27.6 GB, and stopped in its second round w
     [ERROR DRT-1231] Pin u_scl.u_sort.stage_keys\[390\]_reg/SE does not have access point
 
 on a flop far from the removed nets (32 minutes, 28.7 GB in all). So the ECO's route stage
-(``flow/eco_route.tcl``) removes every signal wire and routes every net from its guides, as the release's
-routing ECO does. On 12 threads it reached 0 markers in its thirteenth round, after 101 minutes at a peak of
-31.0 GB, much as the release's second route did (24,433 markers after its first round, 0 after its eleventh):
+(``flow/eco_route.tcl``) removes every signal wire (65,121 nets) and routes every net from its guides, as the
+release's routing ECO does. On the apply stage of 54e94dc, on 12 threads, it reached 0 markers in its twelfth
+round after 5,546 s (92 minutes) at a peak of 31.0 GB, much as the release's second route did (24,433 markers
+after its first round, 0 after its eleventh):
 
 =====  =======  =====  =====  ====  ====  ====  ===  ===  ===  ===  ===  ===
 round  0        1      2      3     4     5     6    7    8    9    10   11
 =====  =======  =====  =====  ====  ====  ====  ===  ===  ===  ===  ===  ===
-marks  24,601   5,357  5,037  495   237   136   101  90   68   12   10   10
+marks  25,039   5,742  4,743  622   288   107   45   31   31   1    1    0
 =====  =======  =====  =====  ====  ====  ====  ===  ===  ===  ===  ===  ===
 
-Round 12 ended with 0. A first start of this stage was stopped in its first round, when the apply stage was
-changed to read the release's extraction (8_fix.spef) rather than the views' SPEF, which is written again, with
-a new date line, whenever the view script changes.
+The route of dbc75e1 took 13 rounds and 101 minutes (24,601 markers after the first, 0 after the thirteenth).
 
 Timing ECO
 ----------
 
-The release's timing ECO (flow/eco.tcl, threshold-voltage swaps only) read the ECO's extracted route at -13.7 ps
-setup and -0.7 ps hold and ended at +2.5 ps and +2.2 ps after 33 swaps (31 for setup, 1 for hold, 1 for slew),
-with no clock leaf driver swapped. SLVT cells: 1,094 of 64,349 core cells (1.7%).
+The release's timing ECO (flow/eco.tcl, threshold-voltage swaps only) read the ECO's extracted route at -9.6 ps
+setup and +1.3 ps hold and ended at +3.3 ps and +2.2 ps after 19 swaps (16 for setup, 1 for hold, 2 for slew),
+with no clock leaf driver swapped (on dbc75e1: -13.7 to +2.5 ps setup, -0.7 to +2.2 ps hold, 33 swaps).
+
+Sign-off of 54e94dc
+-------------------
+
+``make signoff NUM_THREADS=11 SIGNOFF_ARGS=--record`` ran on a clean clone of 54e94dc with a copy of the
+development build folder. The content stamps found every stage's inputs equal to 54e94dc's, so no stage ran
+again; the ECO's stages had been built in the development build: the ECO synthesis and netlist comparison on
+75f4039, the apply stage and route on the scripts of 1ac2625 (unchanged since), extraction, timing ECO, final
+stage and views on 4cd543c, and the frozen table written on 54e94dc. The run took 49 minutes and exited 0:
+
+::
+
+    SIGNOFF PASS pscch_dec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    project checks: 17 passed, 0 failed
+    SIGNOFF PASS pscch_dec_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    project checks: 17 passed, 0 failed
+
+``lock`` is not applicable outside the project folder, and ``record`` wrote its figures (15 rows of
+pscch_dec_eco, now in runs/signoff.csv) without comparing them. The frozen check passed every item, every
+except name matching a change (8 removed cone cells under placement, 4 flops under the clock tree), and the
+goals held: 36 cells added (at most 36), 0 moved; 8 removed, 18 resized (the timing ECO's swaps), 34,002 nets
+rerouted. ``equiv`` proved all 9,577 registers, 111 outputs and 1,212 macro inputs equal to the ECO's synthesis.
+``rtl`` proved 30,070 of 30,081 compare points equal to the patched RTL and rests 11 CRC syndrome bits of
+``u_path_state`` on 64 random runs of 20,000 cycles, as it does for release 1.1 (11 of 30,069).
+``electrical`` passed with every port buffered; the worst slew is 308.3 ps at FF (``place4185/A``, limit 320).
+
+ECO figures against release 1.1 (sign-off command; slacks rest on the SRAMs' typical views and are estimates):
+
+====================================  ================================  ================================
+figure                                release 1.2, 54e94dc              release 1.1, c6558ba
+====================================  ================================  ================================
+setup func SS / TT / FF               +3.3 / +196.1 / +264.0 ps         +4.3 / +224.5 / +283.0 ps
+setup shift SS / TT / FF              +4.34 / +4.54 / +4.63 ns          +4.36 / +4.56 / +4.63 ns
+hold SS / TT / FF, both modes         +3.1 / +3.2 / +2.5 ps             +3.7 / +3.6 / +2.6 ps
+routing, DRC, LVS                     0 markers, pass, pass             0 markers, pass, pass
+synthesized / placed cells            57,586 / 64,620                   57,540 / 64,592
+wire length                           500,738 um                        499,568 um
+power at TT (estimate)                47.0 mW                           47.0 mW
+IR drop VDD / VSS (estimate)          1.45% / 1.33%                     1.45% / 1.33%
+clock pin slew at TT                  43.1 ps                           43.1 ps
+====================================  ================================  ================================
+
+``make eco-project-checks`` in the run passed 17 of 17: 8 chains of 1,196 to 1,201 flops and 4 lockup latches,
+2,410 shift cycles with 86,327 checks and 0 errors, no unknown control output after reset in the netlist or the
+RTL, a survivor loop of 7 cycles, utilization 51.5%, SLVT 1.7% (1,080 of 64,620 cells), the register file path
++3.3 ps at SS (release 1.1: +8.3 ps), clk at SS 344.6 ps mean with 113.4 ps skew and cfg_clk 360.9 ps with 42.9
+ps, and the crossings' worst slack +36.8 ps setup (SS) and +10.9 ps hold (FF). The release 1.1 part of the same
+run passed 17 of 17 on its own database.
 
 Sign-off of dbc75e1
 -------------------
 
-``make signoff NUM_THREADS=14 SIGNOFF_ARGS=--record`` ran on a clean clone of dbc75e1 with a copy of the
-development build folder, so the content stamps kept every stage of both releases. Release 1.1's part ended
-SIGNOFF PASS (27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record) and 17 of 17
-project checks. Its ECO sign-off was stopped, since ``signoff run signoff/pscch_dec_eco.toml -j 4`` had already
-judged the same database in the development build, and the ECO's project checks then ran in the clone
-(``make eco-project-checks``). The ECO's verdict:
+The first build of the ECO was judged on dbc75e1: ``make signoff NUM_THREADS=14 SIGNOFF_ARGS=--record`` on a
+clean clone with a copy of the development build folder signed release 1.1 off again (SIGNOFF PASS, 27 passed,
+17 of 17 project checks), and ``signoff run signoff/pscch_dec_eco.toml -j 4`` on the same ECO database in the
+development build gave:
 
 ::
 
@@ -161,50 +212,25 @@ judged the same database in the development build, and the ECO's project checks 
     FAIL  electrical  fail port_buffers: 1 ports meet logic with no buffer or pad between: res_ready
     ERROR record  runs/signoff.csv has no row for pscch_dec_eco: run once with --record, and commit it
 
-The frozen check passed every item, with every except name matching a change (8 removed cone cells under
-placement, 4 flops under the clock tree), and the goals held: 38 cells added (at most 38), 0 moved. The
-signoff command counted 8 cells removed, 32 resized (the timing ECO's swaps) and 33,676 nets rerouted.
-
 * ``port_buffers``: the apply stage wired the event gates straight to the ``res_ready`` port net. Since 40ea620 a
-  port leaf takes the port buffer's output. A trial of the fixed stage adds 36 cells and no delay cell, since
-  the buffer's delay lifts ``decode_fail_stretch_reg/D`` from +1.3 ps to +15.1 ps hold. The fixed stage has not
-  been routed: its route was started and stopped in its first round, to leave the machine to the CI rehearsal.
-* ``equiv``: the three syndrome registers are not touched by the ECO. The patched synthesis mapped
-  ``u_path_state`` differently (Yosys's name counter moves with any change, and ABC follows the order), and the
-  check's SAT sweep gives up on these XOR cones. ``patience = 4`` in a trial copy of the configuration left the
-  same three undecided. flow/eco_diff.py proves the same registers equal between the two synthesized netlists
-  with ABC ``iprove``.
+  port leaf takes the port buffer's output, and the buffer's delay also made the two delay cells unnecessary.
+* ``equiv``: the three syndrome registers are not touched by the ECO. The patched RTL's own synthesis mapped
+  ``u_path_state`` differently, and the check's SAT sweep gave up on these XOR cones after 1,127 s
+  (``patience = 4`` in a trial copy of the configuration left the same three). The ECO synthesis above removes
+  the cause: on the same database it proved every register in 38 s.
+* ``record``: that run of the ECO's configuration did not record; the run of 54e94dc did.
 
-ECO figures against release 1.1 (sign-off command; slacks rest on the SRAMs' typical views and are estimates):
-
-====================================  ================================  ================================
-figure                                release 1.2 ECO, dbc75e1          release 1.1, c6558ba
-====================================  ================================  ================================
-setup func SS / TT / FF               +2.5 / +206.2 / +270.7 ps         +4.3 / +224.5 / +283.0 ps
-setup shift SS / TT / FF              +4.34 / +4.54 / +4.63 ns          +4.36 / +4.56 / +4.63 ns
-hold SS / TT / FF, both modes         +5.6 / +5.0 / +3.1 ps             +3.7 / +3.6 / +2.6 ps
-routing, DRC, LVS                     0 markers, pass, pass             0 markers, pass, pass
-synthesized / placed cells            57,659 / 64,622                   57,540 / 64,592
-wire length                           500,745 um                        499,568 um
-power at TT (estimate)                47.0 mW                           47.0 mW
-IR drop VDD / VSS (estimate)          1.45% / 1.33%                     1.45% / 1.33%
-====================================  ================================  ================================
-
-``make eco-project-checks`` in the run of dbc75e1 passed 17 of 17: 8 chains of 1,196 to 1,201 flops and 4 lockup
-latches, 2,410 shift cycles with 86,327 checks and 0 errors, no unknown control output after reset in the
-netlist or the RTL, a survivor loop of 7 cycles, utilization 51.5%, SLVT 1.7% (1,094 of 64,622 cells), the
-register file path +2.5 ps at SS (release 1.1: +8.3 ps), clk at SS 343.4 ps mean with 109.8 ps skew and cfg_clk
-360.7 ps with 43.4 ps, and the crossings' worst slack +29.8 ps setup (SS) and +10.1 ps hold (FF). The release 1.1
-part of the same run passed 17 of 17 on its own database.
+Its figures (setup +2.5 ps and hold +3.1 ps at SS and FF, 38 cells added, 32 resized, 33,676 nets rerouted,
+SLVT 1,094 of 64,622, register file path +2.5 ps) are superseded by the run of 54e94dc.
 
 Stage times
 -----------
 
-On the development build, 12 to 14 threads, with other runs beside them: ECO synthesis 1.5 minutes, netlist
-comparison 46 s, apply stage 2 minutes, detailed route 103 minutes, extraction 1 minute, timing ECO 3 minutes,
-final stage 1.5 minutes, views 5 minutes; the ECO sign-off run took 49 minutes on 4 threads beside the release's.
-The run of dbc75e1 in the clone took 64 minutes: release 1.1's sign-off and project checks, the stopped ECO
-sign-off and the ECO's project checks.
+On the development build, 12 to 14 threads: release 1.1's synthesis again, for its mapped modules, 49 s; the
+patched RTL's synthesis and the ECO synthesis 53 s; their equality proof 48 s; the netlist comparison 22 s; apply
+stage 2 minutes; detailed route 92 minutes (5,546 s) on 12 threads; extraction 2 minutes; timing ECO 4 minutes;
+final stage 1 minute; views 6 minutes. The run of 54e94dc in the clone took 49 minutes on 11 threads, with
+``signoff run --only frozen,goals,electrical,equiv,routing`` on 4 threads beside its first part.
 
 CI
 --
@@ -217,10 +243,11 @@ tests/cases/eco_diff; the comparison now leaves that folder out.
 Not done or not checked
 -----------------------
 
-* The ECO's sign-off verdict comes from ``signoff run signoff/pscch_dec_eco.toml -j 4`` in the development build
-  on dbc75e1's database, not from the ``make signoff`` of the clone, which was stopped in that step. Both read the
-  same database and configuration.
-* The ECO has no row in runs/signoff.csv yet, since its only full sign-off run did not record.
-* The apply stage of 40ea620 (port buffer) was tried alone, not routed or signed off.
-* The three undecided registers rest on flow/eco_diff.py's ``iprove`` proof between the two synthesized
-  netlists and on release 1.1's own equivalence proof of its database; the ECO left their cones untouched.
+* No stage of either release ran in the clone of 54e94dc: it judged the stages that the development build had
+  made, whose inputs the content stamps found equal to 54e94dc's. A run from an empty build folder was not made
+  for release 1.2; release 1.1's last one took 4 h 11 min at 14 threads, and the ECO's stages and sign-off add
+  about two and a half hours by the stage times above.
+* The ``rtl`` check rests 11 CRC syndrome bits on random runs rather than a proof, for both releases.
+* The ECO synthesis rests on release 1.1's synthesis being reproduced exactly. Make compares the split
+  script's netlist of release 1.1's RTL with release 1.1's byte for byte on every run, so a tool change that
+  mapped a release module differently would stop the stage there.

@@ -50,14 +50,14 @@ run                             stage reached   LIST_SIZE  cells     WNS clk    
 2026-12-25-routing-eco          sign-off run    4          64,592    +4.3 ps    --           0 ns      +2.6 ps   0         0       51.5%
 2026-12-25-decode-fail-eco      ECO apply       4          --        --         --           --        --        0         --      --
 2026-12-25-decode-fail-eco      detailed route  4          --        --         --           --        --        0         0       --
-2026-12-25-decode-fail-eco      ECO             4          --        +2.5 ps    +304.5 ps    0 ns      +2.2 ps   0         0       --
-2026-12-25-decode-fail-eco      sign-off run    4          64,622    +2.5 ps    --           0 ns      +3.1 ps   0         0       51.5%
+2026-12-25-decode-fail-eco      ECO             4          --        +3.3 ps    +305.5 ps    0 ns      +2.2 ps   0         0       --
+2026-12-25-decode-fail-eco      sign-off run    4          64,620    +3.3 ps    --           0 ns      +2.5 ps   0         0       51.5%
 ==============================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
 
 The sign-off runs' DRC figures count the deck's markers beyond a stock block's; the router left 24,684 in the
 first, 587 in the second, 13 in the release 1.0 run (2026-12-24-closure) and 0 after the routing ECO of
 the release 1.1 run (2026-12-25-routing-eco), and 0 after the ECO route of release 1.2 (2026-12-25-decode-fail-eco). The
 ECO rows' hold is the ECO session's own reading; the sign-off runs read +2.3 ps (release 1.0), +2.6 ps (release 1.1)
-and +3.1 ps (release 1.2's ECO, whose sign-off failed on equivalence and a port buffer).
+and +2.5 ps (release 1.2, the run of 54e94dc; the ECO rows are that run's stages).
 The cell counts of the synthesis runs are per module before flattening, and the placement's
 counts exclude taps and macros.

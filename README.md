@@ -1,10 +1,9 @@
 # pscch_dec
 
-**Release 1.2 is not signed off.** Its ECO of the DECODE_FAIL interrupt was built and judged on commit dbc75e1:
-27 checks of the sign-off command passed, and `equiv` (three CRC syndrome registers left undecided), `electrical`
-(`res_ready` reaching logic without its port buffer) and `record` failed; both design items are in
-signoff/pending, and the port buffer fix (40ea620) is not routed yet. **Release 1.1 (commit c6558ba) stays signed
-off**, and the same run signed it off again: SIGNOFF PASS, 27 passed, 17 of 17 project checks.
+**Release 1.2 (commit 54e94dc) is signed off**, and release 1.1 (commit c6558ba) with it: one `make signoff
+NUM_THREADS=11 SIGNOFF_ARGS=--record` on a clean clone of 54e94dc ended SIGNOFF PASS for release 1.1's
+configuration (27 passed) and for the ECO's (28 passed), with 17 of 17 project checks on each database. Release
+1.2 is the DECODE_FAIL interrupt, made as a functional ECO on release 1.1's final database.
 
 `pscch_dec` is the PSCCH decoder of an NR V2X sidelink modem: a successive-cancellation list polar decoder with
 decision-directed channel re-estimation, built as one flat ASAP7 block for 900 MHz at the SS corner. Resource
@@ -13,7 +12,7 @@ cover-code search), equalizes over two antennas and demaps to 6-bit LLRs, and th
 64-bit payload and checks its CRC-24. A failed candidate is re-encoded, used as pilots on every data RE and
 decoded again, for up to three passes. Results leave on a valid/ready port.
 
-![placement of release 1.2's ECO database (dbc75e1) by unit, macros grey, the south-east keep-out hatched](runs/2026-12-25-eco-layout.png)
+![placement of release 1.2's ECO database (54e94dc) by unit, macros grey, the south-east keep-out hatched](runs/2026-12-25-eco-layout.png)
 
 The specification is doc/specification.rst, the ports and registers are in doc/interface.rst, the design
 review table is doc/design_review.rst, and doc/integration.rst is for chip integration. The reference model is
@@ -34,12 +33,16 @@ The ECO has its own sign-off configuration (signoff/pscch_dec_eco.toml), with th
 table against release 1.1's final database and its own goals, and its own project checks. The run is
 runs/2026-12-25-decode-fail-eco.rst.
 
-The release 1.2 run is `make signoff NUM_THREADS=14 SIGNOFF_ARGS=--record` on a clean clone of dbc75e1 with a
-copy of the development build folder, whose content stamps kept every stage: release 1.1's stages as the
-release run of c6558ba built them, and the ECO's stages as the development build made them on the commits of
-runs/2026-12-25-decode-fail-eco.rst. Its release 1.1 part ran to the end. Its ECO sign-off was stopped, because
-`signoff run signoff/pscch_dec_eco.toml` had judged the same database in the development build, and the ECO's
-project checks ran in the clone. Rows below name their run.
+The ECO's synthesis keeps release 1.1's gate mapping of every module whose source the patches leave alone
+(flow/eco_synth.tcl, flow/eco_hybrid.py), and make proves that netlist equal to the patched RTL's own flat
+synthesis before anything reads it; synthesized alone, the patched RTL was mapped differently in unchanged
+modules, and the sign-off command's equivalence check left three CRC syndrome registers undecided.
+
+The release 1.2 run is `make signoff NUM_THREADS=11 SIGNOFF_ARGS=--record` on a clean clone of 54e94dc with a
+copy of the development build folder. Its content stamps found every stage's inputs equal to 54e94dc's, so no
+stage ran again: release 1.1's stages are those of the release run of c6558ba, and the ECO's stages were built in
+the development build on the commits named in runs/2026-12-25-decode-fail-eco.rst. The run took 49 minutes:
+release 1.1's sign-off and project checks, then the ECO's. Rows below name their run.
 
 Release 1.1 is commit c6558ba (runs/2026-12-25-routing-eco.rst): one clean clone built with `NUM_THREADS=14`,
 `make route` on a796b92 and `make signoff SIGNOFF_ARGS=--record` on 459d431 and c6558ba. Release 1.0 (3903af3,
@@ -48,21 +51,21 @@ runs/2026-12-24-closure.rst) was not signed off.
 ## Targets and measured results
 
 Slack, power and IR figures rest on the SRAMs' typical-only views and are estimates. The release 1.2 column
-comes from the sign-off command on the ECO's database of dbc75e1 and from `make eco-project-checks` in the run
-of dbc75e1; the release 1.1 columns name their runs.
+comes from the run of 54e94dc: the sign-off command on the ECO's database and `make eco-project-checks`; the
+release 1.1 columns name their runs.
 
-| target | required | release 1.2 ECO, dbc75e1 | release 1.1 | release 1.1 figure's run |
+| target | required | release 1.2, 54e94dc | release 1.1 | release 1.1 figure's run |
 |---|---|---|---|---|
 | list size | 4 to 8, nearest 50,000 cells | unchanged | 4 (108,010 / 89,984 / 72,863 cells at 8 / 6 / 4 on the first RTL) | runs/2026-12-22-first-synthesis.rst, f811fe8 |
-| cells | about 50,000 | 57,659 synthesized; 64,622 placed: 38 added (32 cone cells, 4 scan flops, 2 delay cells), 8 removed | 57,540 synthesized, 64,592 placed after clock tree, repair, routing ECO and routing | release run, c6558ba |
+| cells | about 50,000 | 57,586 synthesized; 64,620 placed: 36 added (32 cone cells, 4 scan flops), 8 removed, 0 moved | 57,540 synthesized, 64,592 placed after clock tree, repair, routing ECO and routing | release run, c6558ba |
 | SRAM macros | eight | unchanged | six (two upper-stage banks at four paths) | runs/2026-12-22-first-synthesis.rst |
 | outline | 270 x 135 um (36,450 um2), aspect 1.99 to 2.01 | unchanged (frozen check: ports, pins, pin order, outline) | 270.0 x 135.0 um, 36,450 um2, aspect 2.0 | release run, c6558ba |
 | utilization | 52% | 51.5% (`check-final`) | 51.5% (`check-final`, fill, decap and taps left out) | release run, c6558ba |
-| setup at SS | WNS >= 0 | +2.5 ps in func, TT +206.2 ps, FF +270.7 ps; shift +4.34 ns | +4.3 ps in func, TT +224.5 ps, FF +283.0 ps; shift +4.36 ns | release run, c6558ba |
-| hold at SS and FF | WNS >= 0 | SS +5.6 ps, TT +5.0 ps, FF +3.1 ps; the same in shift | SS +3.7 ps, TT +3.6 ps, FF +2.6 ps; the same in shift | release run, c6558ba |
-| global-route overflow | none | 0 (the apply stage's incremental global route) | 0 | release run, c6558ba |
-| register file read through PE to write | positive slack | +2.5 ps at SS, extracted, on the same path | +8.3 ps at SS, extracted (xbar_select[6] to stage16_llr[177]; +4.5 ps was release 1.0's) | `make project-checks` on the release 1.1 database, run of dbc75e1 |
-| SLVT share | at most 28% of cells | 1.7% (1,094 of 64,622) | 1.6% (1,062 of 64,592) | `make project-checks`, release run, c6558ba |
+| setup at SS | WNS >= 0 | +3.3 ps in func, TT +196.1 ps, FF +264.0 ps; shift +4.34 ns | +4.3 ps in func, TT +224.5 ps, FF +283.0 ps; shift +4.36 ns | release run, c6558ba |
+| hold at SS and FF | WNS >= 0 | SS +3.1 ps, TT +3.2 ps, FF +2.5 ps; the same in shift | SS +3.7 ps, TT +3.6 ps, FF +2.6 ps; the same in shift | release run, c6558ba |
+| global-route overflow | none | none reported: the apply stage's incremental global route wrote no congestion report | 0 | release run, c6558ba |
+| register file read through PE to write | positive slack | +3.3 ps at SS, extracted, on the same path | +8.3 ps at SS, extracted (xbar_select[6] to stage16_llr[177]; +4.5 ps was release 1.0's) | `make project-checks` on the release 1.1 database, runs of dbc75e1 and 54e94dc |
+| SLVT share | at most 28% of cells | 1.7% (1,080 of 64,620) | 1.6% (1,062 of 64,592) | `make project-checks`, release run, c6558ba |
 | longest pass | 3,200 cycles | 2,919 | 2,919 (`bench_pass_cycles`) | release run, c6558ba |
 | three-pass candidate | 9,600 cycles | 8,419 | 8,419 (`bench_candidate_cycles`) | release run, c6558ba |
 | survivor loop | 8 cycles per information bit | 7 over 8,184 information bits | 7 over 8,184 information bits | `make project-checks`, release run |
@@ -72,16 +75,16 @@ of dbc75e1; the release 1.1 columns name their runs.
 | gate-level bench | every run on both netlists | 24 of 24 | 22 of 22 | release run, c6558ba |
 | power | -- | 47.0 mW at TT (estimate) | 47.0 mW (46.995) at the workload at TT (estimate) | release run, c6558ba |
 | static IR drop | 3% per rail | VDD 1.45% (10.1 mV), VSS 1.33% (9.3 mV) (estimate) | VDD 1.45% (10.1 mV), VSS 1.33% (9.3 mV) (estimate) | release run, c6558ba |
-| detailed routing | no violation | 0 markers: every net routed again, 0 after the thirteenth round | 0 markers: the routing ECO's second route reached 0 in its eleventh round; the sign-off routing check passes | release run, c6558ba |
+| detailed routing | no violation | 0 markers: every net routed again, 0 after the twelfth round (92 minutes on 12 threads) | 0 markers: the routing ECO's second route reached 0 in its eleventh round; the sign-off routing check passes | release run, c6558ba |
 | DRC | no class beyond a stock block | 0 beyond a stock block's on 76 of 378 windows | 0 beyond a stock block's on the deck's 76 of 378 windows | release run, c6558ba |
 | LVS | clean | pass | pass: no short, no open, every database wire in the GDS | release run, c6558ba |
-| clock-pin slew at TT | 60 ps | 42.5 ps | 43.1 ps, 0 of 9,577 pins over | release run, 3903af3 |
-| port register skew | signoff limits | clk 33.2 ps | clk 33.2 ps of 55.6 ps, cfg_clk 14.2 ps of 111.1 ps (SS) | release run, 3903af3 |
-| clock insertion delay and skew, all registers | reported | clk mean 343.4 ps, skew 109.8 ps at SS (206.3 ps, 69.3 ps at FF); cfg_clk mean 360.7 ps, skew 43.4 ps at SS (215.5 ps, 28.3 ps at FF); crossings' worst slack +29.8 ps setup (SS), +10.1 ps hold (FF) | clk mean 343.1 ps, skew 109.6 ps at SS (206.1 ps, 68.6 ps at FF); cfg_clk mean 361.0 ps, skew 43.3 ps at SS (215.9 ps, 27.4 ps at FF); cfg_clk's mean 9.8 ps above clk's at FF; crossings see launch minus capture from -58.5 to +97.7 ps at SS, worst slack +37.2 ps setup (SS), +11.0 ps hold (FF) | `make check-clocks`, release run, c6558ba |
-| electrical | kit limits | fails `port_buffers`: `res_ready` reaches the new gates without its port buffer (fixed in 40ea620, not routed); slew and capacitance pass (worst 284.4 ps) | pass: no pin over the 320 ps slew limit at SS, TT or FF (290.5 ps worst in the timing ECO's session) | release run, c6558ba |
+| clock-pin slew at TT | 60 ps | 43.1 ps, 0 of 9,581 pins over | 43.1 ps, 0 of 9,577 pins over | release run, 3903af3 |
+| port register skew | signoff limits | clk 34.4 ps, cfg_clk 14.2 ps | clk 33.2 ps of 55.6 ps, cfg_clk 14.2 ps of 111.1 ps (SS) | release run, 3903af3 |
+| clock insertion delay and skew, all registers | reported | clk mean 344.6 ps, skew 113.4 ps at SS (207.0 ps, 70.9 ps at FF); cfg_clk mean 360.9 ps, skew 42.9 ps at SS (215.7 ps, 28.1 ps at FF); crossings' worst slack +36.8 ps setup (SS), +10.9 ps hold (FF) | clk mean 343.1 ps, skew 109.6 ps at SS (206.1 ps, 68.6 ps at FF); cfg_clk mean 361.0 ps, skew 43.3 ps at SS (215.9 ps, 27.4 ps at FF); cfg_clk's mean 9.8 ps above clk's at FF; crossings see launch minus capture from -58.5 to +97.7 ps at SS, worst slack +37.2 ps setup (SS), +11.0 ps hold (FF) | `make check-clocks`, release run, c6558ba |
+| electrical | kit limits | pass: every port buffered (the new gates read `res_ready` behind its port buffer); no pin over the 320 ps slew limit (308.3 ps worst, at FF) | pass: no pin over the 320 ps slew limit at SS, TT or FF (290.5 ps worst in the timing ECO's session) | release run, c6558ba |
 | scan shift, four-state reset | pass | 8 chains of 1,196 to 1,201 flops (the four new flops in chain 3), 2,410 cycles, 86,327 checks, 0 errors; no unknown control output after reset; 17 of 17 project checks | 8 chains of 1,196 to 1,197 flops, 86,235 checks, 0 errors; no unknown control output after reset | `make project-checks`, release run |
-| hand-off views | load and agree | `make eco-views` read-back passes; every input and output setup slack of the Liberty models within 5 ps of the block's but `scan_out[2]` and `scan_out[7]` (13.9 ps at FF) | 20 read-back check lines pass; Liberty port slacks differ from the block's own by more than 5 ps (cause not found) | release run, 3903af3 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; `equiv` (3 syndrome registers undecided), `electrical` and `record` failed | SIGNOFF PASS | release run, c6558ba |
+| hand-off views | load and agree | `make eco-views` read-back passes; every input and output setup slack of the Liberty models within 5 ps of the block's but `scan_out[2]` and `scan_out[7]` (10.1 ps at SS, 14.0 ps at FF) | 20 read-back check lines pass; Liberty port slacks differ from the block's own by more than 5 ps (cause not found) | release run, 3903af3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (lock not applicable outside the project folder; record wrote its rows) | SIGNOFF PASS: 27 passed, again in the run of 54e94dc | release run, c6558ba |
 
 ## What is closed and what is open
 
@@ -96,6 +99,9 @@ It also settles two questions of release 1.1:
   compares against the block's slacks without derates, with the block's reference-pin counting
   (doc/integration.rst, Hand-off views). The two scan outputs lack their port wire's resistance in the model,
   and output hold cannot be modelled; both stay listed, and the agreement is reported, not bounded.
+- The ECO's netlist now keeps release 1.1's mapping of every unchanged module and is proven equal to the patched
+  RTL's flat synthesis, so the equivalence check proves all 9,577 registers in 38 s (three were undecided after
+  1,127 s against the patched RTL's own synthesis).
 - An incremental detailed route does not serve: with the wires of six nets removed on the final database, the
   router's first round took 22 minutes on 7 threads and left 896 markers, and its second round stopped with
   DRT-1231. Both ECO stages therefore route every net again from its guides.
@@ -103,7 +109,9 @@ It also settles two questions of release 1.1:
 Open, none of them a sign-off check:
 
 - The two scan outputs' model gap and the models' missing output hold arcs, above.
-- A functional ECO and the routing ECO each cost a full detailed route (103 minutes for this one).
+- A functional ECO and the routing ECO each cost a full detailed route (92 minutes for this one on 12 threads).
+- The `rtl` check proves 30,070 of 30,081 compare points of the ECO's database against the patched RTL and rests
+  11, all CRC syndrome bits of `u_path_state`, on 64 random runs of 20,000 cycles, as it does for release 1.1.
 
 The surviving mutant 104 changes only the level-1 pointers between a clear and their first write, which
 nothing reads.
