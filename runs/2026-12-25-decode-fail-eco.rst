@@ -235,8 +235,9 @@ final stage 1 minute; views 6 minutes. The run of 54e94dc in the clone took 49 m
 CI
 --
 
-A rehearsal of ``.ci/run`` on f650992 from a clean clone with an empty HOME passed 7 of 7 steps in 1,342 s: the
-flow to placement 1,289 s, and beside it the release's function checks (238 s) and then the ECO's (264 s). A
+A rehearsal of ``.ci/run`` on 516e8ba from a clean clone with an empty HOME and environment passed 7 of 7 steps
+in 917 s: the flow to placement 876 s, and beside it the release's function checks (184 s) and then the ECO's
+(182 s). An earlier rehearsal, of f650992, took 1,342 s. A
 rehearsal of e8873db had failed ``cases_reproduce``, whose comparison with the generated case sets met
 tests/cases/eco_diff; the comparison now leaves that folder out.
 

@@ -1,5 +1,7 @@
 # Incremental detailed route on a routed database: the wires of a handful of nets removed, every other wire
-# kept, and the router run to its end (TRIAL_ODB, TRIAL_OUT, TRIAL_LAST_ROUND)
+# kept, and the router run to its end (TRIAL_ODB, TRIAL_OUT, TRIAL_LAST_ROUND). TRIAL_EXTRA_PINS names pins
+# (instance/pin) whose nets lose their wires too: the router stops with DRT-1231 on a pin that it finds no
+# access point for, even on a net that was not touched, and routes it once its wire is gone.
 
 source flow/util.tcl
 source flow/eco_util.tcl
@@ -26,8 +28,22 @@ foreach bit {0 1 2 3 4} {
   }
   lappend nets [[$flop findITerm D] getNet]
 }
+if {[info exists ::env(TRIAL_EXTRA_PINS)]} {
+  foreach name [split [string trim $::env(TRIAL_EXTRA_PINS)]] {
+    set cut [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no instance for $name"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "no connected pin $name"
+    }
+    lappend nets [$iterm getNet]
+  }
+}
 set segments 0
-foreach net $nets {
+foreach net [lsort -unique $nets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     error "net [$net getName] has no wire"

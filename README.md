@@ -130,9 +130,9 @@ self-test, checks that the committed case sets are reproduced by their generator
 configuration (after `make eco-sources` and the patched model's self-test), takes the flow through placement
 (`make ci-flow`), runs `signoff run --early` on the placed database, and holds the placed design to the
 floorplan targets (`make check-floorplan`). It ends with a line `ci: N passed, N failed`. The function runs of both configurations go one after
-the other beside the flow. A rehearsal of `.ci/run` on f650992 from a clean clone with an empty HOME passed 7 of
-7 steps in 1,342 s (the flow to placement 1,289 s, the two function runs 238 s and 264 s); the landed CI run of
-a796b92 took 1,170 s.
+the other beside the flow. A rehearsal of `.ci/run` on 516e8ba from a clean clone with an empty HOME and
+environment passed 7 of 7 steps in 917 s (the flow to placement 876 s, the two function runs 184 s and 182 s); the
+landed CI run of the stop before took 1,046 s.
 
 `make signoff` builds everything from a clean checkout: synthesis, floorplan, power grid, scan flops, placement
 (with the scan-enable buffer tree), scan stitching, clock trees, global and detailed routing, the routing ECO
