@@ -132,7 +132,7 @@ configuration (after `make eco-sources` and the patched model's self-test), take
 floorplan targets (`make check-floorplan`). It ends with a line `ci: N passed, N failed`. The function runs of both configurations go one after
 the other beside the flow. A rehearsal of `.ci/run` on 516e8ba from a clean clone with an empty HOME and
 environment passed 7 of 7 steps in 917 s (the flow to placement 876 s, the two function runs 184 s and 182 s); the
-landed CI run of the stop before took 1,046 s.
+landed CI run of a51a6b6 took 1,046 s.
 
 `make signoff` builds everything from a clean checkout: synthesis, floorplan, power grid, scan flops, placement
 (with the scan-enable buffer tree), scan stitching, clock trees, global and detailed routing, the routing ECO
