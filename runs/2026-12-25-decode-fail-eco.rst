@@ -126,7 +126,13 @@ after 22 minutes with 896 markers and 27.6 GB, and stopped in its second round w
 
     [ERROR DRT-1231] Pin u_scl.u_sort.stage_keys\[390\]_reg/SE does not have access point
 
-on a flop far from the removed nets (32 minutes, 28.7 GB in all). So the ECO's route stage
+on a flop far from the removed nets (32 minutes, 28.7 GB in all). A second trial, on 133015a with 12 threads,
+also removed the wires of that pin's net (``scan_en_tree_0_292_net``, through ``TRIAL_EXTRA_PINS``), seven nets
+in all. Its first round took 13.6 minutes and left 927 markers, its second 13.3 minutes and left 899, and its
+third stopped with DRT-1231 on another untouched pin, ``u_cfg_regs.cfg_frozen_mask\[395\]_reg/SI`` (31 minutes,
+peak 31.7 GB). Each round of the incremental route costs as much as a round of a full one, and the markers
+barely fell, so it would not end in a fraction of a full route even if every stop were mended. So the ECO's
+route stage
 (``flow/eco_route.tcl``) removes every signal wire (65,121 nets) and routes every net from its guides, as the
 release's routing ECO does. On the apply stage of 54e94dc, on 12 threads, it reached 0 markers in its twelfth
 round after 5,546 s (92 minutes) at a peak of 31.0 GB, much as the release's second route did (24,433 markers

@@ -104,7 +104,9 @@ It also settles two questions of release 1.1:
   1,127 s against the patched RTL's own synthesis).
 - An incremental detailed route does not serve: with the wires of six nets removed on the final database, the
   router's first round took 22 minutes on 7 threads and left 896 markers, and its second round stopped with
-  DRT-1231. Both ECO stages therefore route every net again from its guides.
+  DRT-1231 on an untouched pin. With that pin's net removed too, on 12 threads, the first two rounds took 13.6
+  and 13.3 minutes and left 927 and 899 markers, and the third stopped with DRT-1231 on another untouched pin.
+  Both ECO stages therefore route every net again from its guides (92 minutes to 0 markers on 12 threads).
 
 Open, none of them a sign-off check:
 
