@@ -1,0 +1,1 @@
+# 1 GHz speed grade: stages in build/1ghz
