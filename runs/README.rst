@@ -48,7 +48,7 @@ run                             stage reached   LIST_SIZE  cells     WNS clk    
 2026-12-25-routing-eco          routing ECO     4          --        --         --           --        --        0         0       --
 2026-12-25-routing-eco          ECO             4          --        +4.3 ps    +306.6 ps    0 ns      -1.1 ps   0         0       --
 2026-12-25-routing-eco          sign-off run    4          64,592    +4.3 ps    --           0 ns      +2.6 ps   0         0       51.5%
-2026-12-25-decode-fail-eco      ECO apply       4          --        --         --           --        --        0         --      --
+2026-12-25-decode-fail-eco      ECO apply       4          --        --         --           --        --        n/m       --      --
 2026-12-25-decode-fail-eco      detailed route  4          --        --         --           --        --        0         0       --
 2026-12-25-decode-fail-eco      ECO             4          --        +3.3 ps    +305.5 ps    0 ns      +2.2 ps   0         0       --
 2026-12-25-decode-fail-eco      sign-off run    4          64,620    +3.3 ps    --           0 ns      +2.5 ps   0         0       51.5%
@@ -59,5 +59,6 @@ first, 587 in the second, 13 in the release 1.0 run (2026-12-24-closure) and 0 a
 the release 1.1 run (2026-12-25-routing-eco), and 0 after the ECO route of release 1.2 (2026-12-25-decode-fail-eco). The
 ECO rows' hold is the ECO session's own reading; the sign-off runs read +2.3 ps (release 1.0), +2.6 ps (release 1.1)
 and +2.5 ps (release 1.2, the run of 54e94dc; the ECO rows are that run's stages).
-The cell counts of the synthesis runs are per module before flattening, and the placement's
+The ECO apply stage's overflow was not measured (n/m): its incremental global route wrote no congestion report
+and printed no overflow figure. The cell counts of the synthesis runs are per module before flattening, and the placement's
 counts exclude taps and macros.

@@ -63,7 +63,7 @@ release 1.1 columns name their runs.
 | utilization | 52% | 51.5% (`check-final`) | 51.5% (`check-final`, fill, decap and taps left out) | release run, c6558ba |
 | setup at SS | WNS >= 0 | +3.3 ps in func, TT +196.1 ps, FF +264.0 ps; shift +4.34 ns | +4.3 ps in func, TT +224.5 ps, FF +283.0 ps; shift +4.36 ns | release run, c6558ba |
 | hold at SS and FF | WNS >= 0 | SS +3.1 ps, TT +3.2 ps, FF +2.5 ps; the same in shift | SS +3.7 ps, TT +3.6 ps, FF +2.6 ps; the same in shift | release run, c6558ba |
-| global-route overflow | none | none reported: the apply stage's incremental global route wrote no congestion report | 0 | release run, c6558ba |
+| global-route overflow | none | not measured: the apply stage's incremental global route (`global_route -end_incremental`) wrote no congestion report and printed no overflow figure; the ECO route then reached 0 markers | 0 | release run, c6558ba |
 | register file read through PE to write | positive slack | +3.3 ps at SS, extracted, on the same path | +8.3 ps at SS, extracted (xbar_select[6] to stage16_llr[177]; +4.5 ps was release 1.0's) | `make project-checks` on the release 1.1 database, runs of dbc75e1 and 54e94dc |
 | SLVT share | at most 28% of cells | 1.7% (1,080 of 64,620) | 1.6% (1,062 of 64,592) | `make project-checks`, release run, c6558ba |
 | longest pass | 3,200 cycles | 2,919 | 2,919 (`bench_pass_cycles`) | release run, c6558ba |
