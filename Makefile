@@ -19,15 +19,23 @@ LOGS := $(BUILD)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 COMMON := flow/setup.tcl flow/util.tcl
 OPENROAD := openroad -no_init -no_splash -exit
+# Thread count of release 1.1's stages (see the stamps below)
+RELEASE_THREADS := 14
 
 # Content stamps. Each stage depends on the stamp of its inputs alone: the MD5 sum of every input file (scripts,
 # constraints, RTL, the previous stage's outputs) and the settings that the stage reads. The stamp is rewritten
 # only when that content changes, so a fresh checkout, or a build folder restored with its dates, redoes no stage
 # whose inputs are unchanged, and a changed input redoes its stage and each later stage whose inputs then
-# change. The thread count is not stamped: a make with another NUM_THREADS (the default is 8) keeps the
-# stages built, although a stage built again on another count may come out different. Each make writes its
-# sum to a file of its own first, so that makes running side by side (as in CI) do not mix their sums. The
-# installed tools and kit are not stamped.
+# change. Each make writes its sum to a file of its own first, so that makes running side by side (as in CI) do
+# not mix their sums. The installed tools and kit are not stamped.
+#
+# Nor is the thread count, although detailed placement and routing come out different on another one. Every
+# released stage therefore runs on the count that built its signed-off database, whatever NUM_THREADS says:
+# release 1.1's stages on RELEASE_THREADS, the ECO's on the counts in flow/eco.mk. The views, their read-back
+# and the ECO's cell list never set a count, so OpenROAD runs them on one thread. NUM_THREADS (default 8) is
+# the count of everything else, the sign-off command and the 1 GHz grade included. flow/release_stamps.txt
+# keeps each released stage's stamp as its release computed it, and make check-release-stamps compares the
+# committed files with it (flow/release.mk).
 STAMPS := $(BUILD)/stamps
 .PHONY: FORCE
 FORCE:
@@ -61,20 +69,20 @@ SETTINGS_2_floorplan = CORE_SIZE=$(CORE_SIZE)
 $(STAMPS)/2_floorplan.md5: $(BUILD)/1_synth.v $(BUILD)/1_synth.hierarchy.tsv flow/floorplan.tcl constraints/func.sdc \
   $(COMMON)
 $(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.md5
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+	env NUM_THREADS=$(RELEASE_THREADS) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 
 $(STAMPS)/3_pdn.md5: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(COMMON)
 $(BUILD)/3_pdn.odb: $(STAMPS)/3_pdn.md5
-	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
+	env NUM_THREADS=$(RELEASE_THREADS) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
 
 $(STAMPS)/4_scan.md5: $(BUILD)/3_pdn.odb flow/scan.tcl $(COMMON)
 $(BUILD)/4_scan.odb: $(STAMPS)/4_scan.md5
-	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/4_scan.log
+	env NUM_THREADS=$(RELEASE_THREADS) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/4_scan.log
 
 SETTINGS_5_place = PLACE_DENSITY=$(PLACE_DENSITY)
 $(STAMPS)/5_place.md5: $(BUILD)/4_scan.odb $(BUILD)/1_synth.hierarchy.tsv flow/place.tcl constraints/func.sdc $(COMMON)
 $(BUILD)/5_place.odb: $(STAMPS)/5_place.md5
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
+	env NUM_THREADS=$(RELEASE_THREADS) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
 
 $(STAMPS)/5_place.png.md5: $(BUILD)/5_place.odb flow/image.py
 $(BUILD)/5_place.png: $(STAMPS)/5_place.png.md5
@@ -106,6 +114,7 @@ ci:
 include flow/backend.mk
 include flow/checks.mk
 include flow/eco.mk
+include flow/release.mk
 include flow/1ghz.mk
 
 # Everything from a clean checkout to GDS and the views, the sign-off command, then the project's own checks,

@@ -15,9 +15,9 @@ ROUTE_LAST_ROUND ?=
 FIX_LAST_ROUND ?=
 FLOW_COMMON := flow/setup.tcl flow/util.tcl constraints/func.sdc
 
-# openroad_stage(script, log name, extra environment)
+# openroad_stage(script, log name, extra environment, thread count if not NUM_THREADS)
 openroad_stage = mkdir -p $(FLOW_BUILD)/logs && \
-  ($(PIN) env NUM_THREADS=$(NUM_THREADS) $(3) openroad -no_init -no_splash -exit $(1)) > $(FLOW_BUILD)/logs/$(2).log 2>&1 || \
+  ($(PIN) env NUM_THREADS=$(or $(4),$(NUM_THREADS)) $(3) openroad -no_init -no_splash -exit $(1)) > $(FLOW_BUILD)/logs/$(2).log 2>&1 || \
   (tail -30 $(FLOW_BUILD)/logs/$(2).log; exit 1)
 
 # Stamps (see the Makefile): inputs and settings of each stage
@@ -41,34 +41,34 @@ $(STAMPS)/check_views.md5: $(VIEW_FILES) $(FLOW_BUILD)/9_final.odb flow/setup.tc
   scripts/check_views_pair.v
 
 $(FLOW_BUILD)/6_stitch.odb $(FLOW_BUILD)/6_stitch.chains.tsv &: $(STAMPS)/6_stitch.md5
-	$(call openroad_stage,flow/stitch.tcl,6_stitch)
+	$(call openroad_stage,flow/stitch.tcl,6_stitch,,$(RELEASE_THREADS))
 
 $(FLOW_BUILD)/7_cts.odb: $(STAMPS)/7_cts.md5
-	$(call openroad_stage,flow/cts.tcl,7_cts)
+	$(call openroad_stage,flow/cts.tcl,7_cts,,$(RELEASE_THREADS))
 
 $(FLOW_BUILD)/8_grt.odb: $(STAMPS)/8_grt.md5
-	$(call openroad_stage,flow/route.tcl,8_grt,ROUTE_STAGE=global)
+	$(call openroad_stage,flow/route.tcl,8_grt,ROUTE_STAGE=global,$(RELEASE_THREADS))
 
 $(FLOW_BUILD)/8_route.odb: $(STAMPS)/8_route.md5
-	$(call openroad_stage,flow/route.tcl,8_route,ROUTE_STAGE=detail)
+	$(call openroad_stage,flow/route.tcl,8_route,ROUTE_STAGE=detail,$(RELEASE_THREADS))
 
 # Parasitics of a routed database, extracted in a session that writes no database
 $(FLOW_BUILD)/8_route.spef: $(STAMPS)/8_route_extract.md5
-	$(call openroad_stage,flow/extract.tcl,8_route_extract,EXTRACT_STAGE=8_route)
+	$(call openroad_stage,flow/extract.tcl,8_route_extract,EXTRACT_STAGE=8_route,$(RELEASE_THREADS))
 
 # Routing ECO: slew buffers judged on the extracted first route, and a second detailed route
 $(FLOW_BUILD)/8_fix.odb: $(STAMPS)/8_fix.md5
-	$(call openroad_stage,flow/fix.tcl,8_fix,FIX_LAST_ROUND=$(FIX_LAST_ROUND))
+	$(call openroad_stage,flow/fix.tcl,8_fix,FIX_LAST_ROUND=$(FIX_LAST_ROUND),$(RELEASE_THREADS))
 
 $(FLOW_BUILD)/8_fix.spef: $(STAMPS)/8_fix_extract.md5
-	$(call openroad_stage,flow/extract.tcl,8_fix_extract,EXTRACT_STAGE=8_fix)
+	$(call openroad_stage,flow/extract.tcl,8_fix_extract,EXTRACT_STAGE=8_fix,$(RELEASE_THREADS))
 
 # Timing ECO on the routed database (passes it unchanged when nothing is violated)
 $(FLOW_BUILD)/8_eco.odb: $(STAMPS)/8_eco.md5
-	$(call openroad_stage,flow/eco.tcl,8_eco,ECO_REPAIR=$(ECO_REPAIR))
+	$(call openroad_stage,flow/eco.tcl,8_eco,ECO_REPAIR=$(ECO_REPAIR),$(RELEASE_THREADS))
 
 $(FLOW_BUILD)/9_final.odb $(FLOW_BUILD)/9_final.def $(FLOW_BUILD)/9_final.gds &: $(STAMPS)/9_final.md5
-	$(call openroad_stage,flow/final.tcl,9_final)
+	$(call openroad_stage,flow/final.tcl,9_final,,$(RELEASE_THREADS))
 
 # Hand-off views. Netlist, LEF, SPEF and the functional SDC come first, the shift SDC in a session of its own;
 # then one session a corner for the Liberty models and the TT report.

@@ -21,9 +21,13 @@ $(ECO_STAMPS)/%.md5: FORCE
 	{ md5sum $(filter-out FORCE,$^); echo "settings: $(strip $(ECO_SETTINGS_$*))"; } > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp eco $*: inputs changed"; fi
 
-# eco_stage(script, log name, extra environment)
+# Thread counts of the ECO's release build: apply and route on 12, the later stages on 14 (see the Makefile)
+ECO_ROUTE_THREADS := 12
+ECO_THREADS := 14
+
+# eco_stage(script, log name, extra environment, thread count if not NUM_THREADS)
 eco_stage = mkdir -p $(ECO_FLOW)/logs && \
-  ($(PIN) env NUM_THREADS=$(NUM_THREADS) FLOW_BUILD=$(ECO_FLOW) $(3) openroad -no_init -no_splash -exit $(1)) \
+  ($(PIN) env NUM_THREADS=$(or $(4),$(NUM_THREADS)) FLOW_BUILD=$(ECO_FLOW) $(3) openroad -no_init -no_splash -exit $(1)) \
   > $(ECO_FLOW)/logs/$(2).log 2>&1 || (tail -30 $(ECO_FLOW)/logs/$(2).log; exit 1)
 
 # Patched copy of the RTL, bench and model
@@ -94,25 +98,25 @@ $(ECO_STAMPS)/2_apply.md5: $(RELEASE_FLOW)/9_final.odb $(RELEASE_FLOW)/6_stitch.
 $(ECO_FLOW)/2_apply.odb $(ECO_FLOW)/2_apply.chains.tsv $(ECO_FLOW)/2_apply.cells.tsv &: $(ECO_STAMPS)/2_apply.md5
 	$(call eco_stage,flow/eco_apply.tcl,2_apply,ECO_RELEASE_ODB=$(RELEASE_FLOW)/9_final.odb \
 		ECO_RELEASE_CHAINS=$(RELEASE_FLOW)/6_stitch.chains.tsv ECO_RELEASE_SPEF=$(RELEASE_FLOW)/8_fix.spef \
-		ECO_DIFF=$(ECO_FLOW)/diff)
+		ECO_DIFF=$(ECO_FLOW)/diff,$(ECO_ROUTE_THREADS))
 
 # Detailed route of the changed nets, then the release's extraction, timing ECO and final stage on it
 ECO_SETTINGS_8_fix = ECO_LAST_ROUND=$(ECO_LAST_ROUND)
 $(ECO_STAMPS)/8_fix.md5: $(ECO_FLOW)/2_apply.odb flow/eco_route.tcl flow/eco_util.tcl $(FLOW_COMMON)
 $(ECO_FLOW)/8_fix.odb: $(ECO_STAMPS)/8_fix.md5
-	$(call eco_stage,flow/eco_route.tcl,8_fix,ECO_LAST_ROUND=$(ECO_LAST_ROUND))
+	$(call eco_stage,flow/eco_route.tcl,8_fix,ECO_LAST_ROUND=$(ECO_LAST_ROUND),$(ECO_ROUTE_THREADS))
 
 $(ECO_STAMPS)/8_fix_extract.md5: $(ECO_FLOW)/8_fix.odb flow/extract.tcl flow/eco_util.tcl $(FLOW_COMMON)
 $(ECO_FLOW)/8_fix.spef: $(ECO_STAMPS)/8_fix_extract.md5
-	$(call eco_stage,flow/extract.tcl,8_fix_extract,EXTRACT_STAGE=8_fix)
+	$(call eco_stage,flow/extract.tcl,8_fix_extract,EXTRACT_STAGE=8_fix,$(ECO_THREADS))
 
 $(ECO_STAMPS)/8_eco.md5: $(ECO_FLOW)/8_fix.odb $(ECO_FLOW)/8_fix.spef flow/eco.tcl flow/eco_util.tcl $(FLOW_COMMON)
 $(ECO_FLOW)/8_eco.odb: $(ECO_STAMPS)/8_eco.md5
-	$(call eco_stage,flow/eco.tcl,8_eco,ECO_REPAIR=1)
+	$(call eco_stage,flow/eco.tcl,8_eco,ECO_REPAIR=1,$(ECO_THREADS))
 
 $(ECO_STAMPS)/9_final.md5: $(ECO_FLOW)/8_eco.odb $(ECO_FLOW)/1_synth.hierarchy.tsv flow/final.tcl $(FLOW_COMMON)
 $(ECO_FLOW)/9_final.odb $(ECO_FLOW)/9_final.def $(ECO_FLOW)/9_final.gds &: $(ECO_STAMPS)/9_final.md5
-	$(call eco_stage,flow/final.tcl,9_final)
+	$(call eco_stage,flow/final.tcl,9_final,,$(ECO_THREADS))
 
 $(ECO_STAMPS)/9_final.png.md5: $(ECO_FLOW)/9_final.odb flow/image.py
 $(ECO_FLOW)/9_final.png: $(ECO_STAMPS)/9_final.png.md5
