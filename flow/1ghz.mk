@@ -71,9 +71,14 @@ $(GRADE_FLOW)/5_place.shift.ok: $(GRADE_STAMPS)/5_place.shift.md5
 	touch $@
 
 # Scan chains, clock trees, routing, the routing ECO, the timing ECO and the final database
-$(GRADE_STAMPS)/6_stitch.md5: $(GRADE_FLOW)/5_place.odb $(call grade_script,stitch) $(GRADE_COMMON)
+# The grade's stitch stage puts the scan pins back where release 1.1's final database has them. That database is
+# stamped by its digest and not made a prerequisite, so that no grade target starts a release stage; `make
+# final` builds it.
+GRADE_RELEASE_ODB := build/flow/9_final.odb
+GRADE_SETTINGS_6_stitch = RELEASE_ODB=$(GRADE_RELEASE_ODB) $(firstword $(shell md5sum $(GRADE_RELEASE_ODB) 2>/dev/null))
+$(GRADE_STAMPS)/6_stitch.md5: $(GRADE_FLOW)/5_place.odb $(call grade_script,stitch) flow/stitch.tcl $(GRADE_COMMON)
 $(GRADE_FLOW)/6_stitch.odb $(GRADE_FLOW)/6_stitch.chains.tsv &: $(GRADE_STAMPS)/6_stitch.md5
-	$(call grade_stage,stitch,6_stitch)
+	$(call grade_stage,stitch,6_stitch,RELEASE_ODB=$(GRADE_RELEASE_ODB))
 
 $(GRADE_STAMPS)/7_cts.md5: $(GRADE_FLOW)/6_stitch.odb $(call grade_script,cts) $(GRADE_COMMON)
 $(GRADE_FLOW)/7_cts.odb: $(GRADE_STAMPS)/7_cts.md5

@@ -3,11 +3,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The function run and the flow are independent, so they run side by side, each on its own share of the cores
+# The function run and the flow are independent, so they run side by side, each on its own share of the cores.
+# The 1 GHz grade's placement takes the function runs' share once they end.
 signoff_threads=${CI_SIGNOFF_THREADS:-7}
 flow_threads=${CI_FLOW_THREADS:-8}
+grade_threads=${CI_GRADE_THREADS:-$signoff_threads}
 placed=build/flow/5_place.odb
-steps=(model_selftest cases_reproduce signoff_function eco_function flow_to_placement signoff_early floorplan_check)
+grade_placed=build/1ghz/flow/5_place.odb
+steps=(model_selftest cases_reproduce signoff_function eco_function flow_to_placement signoff_early floorplan_check
+  grade_synthesis_to_scan grade_placement grade_signoff_early grade_floorplan_check)
 
 results=build/ci/steps
 rm -rf "$results"
@@ -53,11 +57,13 @@ eco_function() {
     --only lock,design,bench,coverage,mutants
 }
 
-# The checks of the placed design start only after make place has passed in this run (the stages are stamped
+# The checks of a placed design start only after its make has passed in this run (the stages are stamped
 # by content, so make --question, which runs every stamp, would always answer that they are out of date)
 after_placement() {
-  if [ ! -s "$placed" ]; then
-    echo "ci: $placed is missing"
+  local database=$1
+  shift
+  if [ ! -s "$database" ]; then
+    echo "ci: $database is missing"
     return 1
   fi
   "$@"
@@ -67,13 +73,37 @@ after_placement() {
 # run together
 flow_to_placement() {
   make place NUM_THREADS="$flow_threads" || return 1
-  step signoff_early after_placement signoff_step signoff/pscch_dec.toml build/signoff/ci-early "$flow_threads" \
-    --early "$placed" &
-  step floorplan_check after_placement make check-floorplan &
+  step signoff_early after_placement "$placed" signoff_step signoff/pscch_dec.toml build/signoff/ci-early \
+    "$flow_threads" --early "$placed" &
+  step floorplan_check after_placement "$placed" make check-floorplan &
   make ci-flow NUM_THREADS="$flow_threads"
 }
 
+# The grade's synthesis, floorplan, power grid and scan flops run on one core, beside the release's own, which
+# leave the rest of the flow's share idle for their four minutes. Its placement follows the function runs, on
+# their share.
+grade_placement() {
+  while [ ! -f "$results/grade_synthesis_to_scan.result" ]; do
+    sleep 5
+  done
+  local early_stages
+  read -r early_stages _ < "$results/grade_synthesis_to_scan.result"
+  if [ "$early_stages" != PASS ]; then
+    echo "ci: the grade's stages up to scan failed"
+    return 1
+  fi
+  make 1ghz-place NUM_THREADS="$grade_threads" || return 1
+  step grade_signoff_early after_placement "$grade_placed" signoff_step signoff/pscch_dec_1ghz.toml \
+    build/1ghz/signoff/ci-early "$grade_threads" --early "$grade_placed" &
+  step grade_floorplan_check after_placement "$grade_placed" make 1ghz-check-floorplan &
+  make 1ghz-ci-flow NUM_THREADS="$grade_threads"
+}
+
 start=$SECONDS
+
+# Release 1.2's patched sources, which the ECO's function run and the grade's synthesis both read, are written
+# once before either starts
+make eco-sources > "$results/eco_sources.log" 2>&1 || cat "$results/eco_sources.log"
 
 (
   step model_selftest python3 model/selftest.py
@@ -83,11 +113,14 @@ start=$SECONDS
   step signoff_function signoff_step signoff/pscch_dec.toml build/signoff/ci-function "$signoff_threads" \
     --only lock,design,bench,coverage,mutants
   step eco_function eco_function
+  step grade_placement grade_placement
+  wait
 ) &
 (
   step flow_to_placement flow_to_placement
   wait
 ) &
+step grade_synthesis_to_scan make 1ghz-scan NUM_THREADS=1 &
 wait
 
 passed=0
@@ -102,7 +135,7 @@ for name in "${steps[@]}"; do
     seconds=0
     echo "ci: step $name did not run"
   fi
-  printf "%-20s %s %6d s\n" "$name" "$verdict" "$seconds"
+  printf "%-24s %s %6d s\n" "$name" "$verdict" "$seconds"
   if [ "$verdict" = PASS ]; then
     passed=$((passed + 1))
   else
