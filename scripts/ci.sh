@@ -10,6 +10,20 @@ flow_threads=${CI_FLOW_THREADS:-8}
 grade_threads=${CI_GRADE_THREADS:-$signoff_threads}
 placed=build/flow/5_place.odb
 grade_placed=build/1ghz/flow/5_place.odb
+
+# Release 1.1's stages run on their release thread count whatever NUM_THREADS says, so each share is also held
+# to its own cores by affinity: the function runs and the grade's placement on the first ones, the release flow
+# and the grade's early stages on the rest
+cores=$(nproc)
+share() {
+  if [ "$cores" -ge $((signoff_threads + flow_threads)) ]; then
+    if [ "$1" = function ]; then
+      taskset -cp "0-$((signoff_threads - 1))" "$BASHPID" > /dev/null
+    else
+      taskset -cp "$signoff_threads-$((cores - 1))" "$BASHPID" > /dev/null
+    fi
+  fi
+}
 steps=(model_selftest cases_reproduce signoff_function eco_function flow_to_placement signoff_early floorplan_check
   grade_synthesis_to_scan grade_placement grade_signoff_early grade_floorplan_check)
 
@@ -110,6 +124,7 @@ make eco-sources > "$results/eco_sources.log" 2>&1 || cat "$results/eco_sources.
   step cases_reproduce bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases >/dev/null && diff -r -x README.rst -x eco_diff tests/cases build/ci/cases'
 ) &
 (
+  share function
   step signoff_function signoff_step signoff/pscch_dec.toml build/signoff/ci-function "$signoff_threads" \
     --only lock,design,bench,coverage,mutants
   step eco_function eco_function
@@ -117,10 +132,14 @@ make eco-sources > "$results/eco_sources.log" 2>&1 || cat "$results/eco_sources.
   wait
 ) &
 (
+  share flow
   step flow_to_placement flow_to_placement
   wait
 ) &
-step grade_synthesis_to_scan make 1ghz-scan NUM_THREADS=1 &
+(
+  share flow
+  step grade_synthesis_to_scan make 1ghz-scan NUM_THREADS=1
+) &
 wait
 
 passed=0
