@@ -131,8 +131,12 @@ self-test, checks that the committed case sets are reproduced by their generator
 `signoff run signoff/pscch_dec.toml --only lock,design,bench,coverage,mutants` and the same on the ECO's
 configuration (after `make eco-sources` and the patched model's self-test), takes the flow through placement
 (`make ci-flow`), runs `signoff run --early` on the placed database, and holds the placed design to the
-floorplan targets (`make check-floorplan`). It ends with a line `ci: N passed, N failed`. The function runs of both configurations go one after
-the other beside the flow. A rehearsal of `.ci/run` on 516e8ba from a clean clone with an empty HOME and
+floorplan targets (`make check-floorplan`). It takes the 1 GHz grade the same way: its synthesis, floorplan, power
+grid and scan flops beside the release's own, its placement after the function runs (`make 1ghz-ci-flow`), then
+`signoff run signoff/pscch_dec_1ghz.toml --early` on its placed database and `make 1ghz-check-floorplan`. It
+ends with a line `ci: N passed, N failed`. The function runs of both configurations go one after
+the other beside the flow, each share of the cores held by affinity. The grade's steps have not been rehearsed
+in CI yet. A rehearsal of `.ci/run` on 516e8ba from a clean clone with an empty HOME and
 environment passed 7 of 7 steps in 917 s (the flow to placement 876 s, the two function runs 184 s and 182 s); the
 landed CI run of a51a6b6 took 1,046 s.
 
@@ -154,8 +158,15 @@ Single stages: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `stitch`, `cts
 `fix`, `eco`, `final`, `views`, and `make image` or `make final-image` for the pictures; for the ECO,
 `make eco-sources`, `eco-synth`, `eco-diff`, `eco-apply`, `eco-route`, `eco-final`, `eco-views`, `eco-image` and
 `eco-project-checks`, with `make eco-diff-check` for the comparison's own checks and `make eco-frozen` to write
-the ECO configuration's frozen table again. Each stage depends on a stamp (build/flow/stamps/,
-build/eco/flow/stamps/) of the MD5 sums of its input files and the settings that it reads, so a stage runs again
+the ECO configuration's frozen table again. The 1 GHz grade (flow/1ghz.mk) builds in build/1ghz/flow with
+`make 1ghz-synth`, `1ghz-floorplan`, `1ghz-pdn`, `1ghz-scan`, `1ghz-place`, `1ghz-stitch`, `1ghz-cts`,
+`1ghz-global-route`, `1ghz-route`, `1ghz-fix`, `1ghz-eco` and `1ghz-final`, and `make 1ghz-area` reports the cells,
+cell area and utilization of every stage built. It synthesizes release 1.2's patched RTL afresh and runs the
+released stage scripts unchanged through flow/1ghz/stage.tcl, which lays the grade's settings
+(flow/1ghz/settings.tcl: its constraints, mapping target and fixed core) over flow/util.tcl. A stage that works
+differently for the grade has its own script under flow/1ghz/, so far the stitch stage, which puts the scan pins
+back where release 1.1 has them. Each stage depends on a stamp (build/flow/stamps/,
+build/eco/flow/stamps/, build/1ghz/flow/stamps/) of the MD5 sums of its input files and the settings that it reads, so a stage runs again
 only when the content of its inputs changes, not their dates. Everything is built under build/, which may be
 a link to a cache folder.
 
