@@ -52,6 +52,7 @@ run                             stage reached   LIST_SIZE  cells     WNS clk    
 2026-12-25-decode-fail-eco      detailed route  4          --        --         --           --        --        0         0       --
 2026-12-25-decode-fail-eco      ECO             4          --        +3.3 ps    +305.5 ps    0 ns      +2.2 ps   0         0       --
 2026-12-25-decode-fail-eco      sign-off run    4          64,620    +3.3 ps    --           0 ns      +2.5 ps   0         0       51.5%
+2026-12-25-1ghz-gap             1 GHz timing    4          64,620    -107.7 ps  +243.3 ps    -58.3 ns  +2.5 ps   --        --      51.5%
 ==============================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
 
 The sign-off runs' DRC figures count the deck's markers beyond a stock block's; the router left 24,684 in the
@@ -61,4 +62,5 @@ ECO rows' hold is the ECO session's own reading; the sign-off runs read +2.3 ps 
 and +2.5 ps (release 1.2, the run of 54e94dc; the ECO rows are that run's stages).
 The ECO apply stage's overflow was not measured (n/m): its incremental global route wrote no congestion report
 and printed no overflow figure. The cell counts of the synthesis runs are per module before flattening, and the placement's
-counts exclude taps and macros.
+counts exclude taps and macros. The 1 GHz timing row is release 1.2's final database timed with the 1 GHz grade's
+constraints (``clk`` 1.000 ns, ``cfg_clk`` 2.000 ns), with nothing built.
