@@ -50,7 +50,8 @@ port               dir  width  clock      edge   meaning
 
 Every port is counted from the mean clock arrival at the registers. Port budgets in ``func``: 445 ps in and out
 on ``re_*``, 555 ps on ``res_*``, 1,111 ps on ``axil_*`` and ``irq``, and 555 ps on the resets and scan ports.
-In ``shift`` every port has 5 ns.
+The 1 GHz grade has 400 ps on ``re_*``, 500 ps on ``res_*``, 1,000 ps on ``axil_*`` and ``irq``, and 500 ps on
+the resets and scan ports, with ``clk`` at 1.000 ns and ``cfg_clk`` at 2.000 ns. In ``shift`` every port has 5 ns.
 
 RE stream
 ---------

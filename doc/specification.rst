@@ -11,7 +11,7 @@ passes. Each result leaves on a valid/ready port with the 64-bit payload, the CR
 passes used.
 
 The block is one flat level on ASAP7 with eight single-port SRAM macros at ``LIST_SIZE`` = 8, timed at 900 MHz
-at the SS corner (0.63 V, 100 C). Ports and registers are in the interface description (doc/interface.rst).
+at the SS corner (0.63 V, 100 C). A 1 GHz grade of the same block is described at the end of this page. Ports and registers are in the interface description (doc/interface.rst).
 The reference model in ``model/`` implements every rule below, and the RTL must match it bit for bit.
 
 Normal operation
@@ -430,6 +430,38 @@ Every flip-flop is a scan flip-flop, stitched after placement into eight balance
 ``scan_out[7:0]``, which the RTL declares and ties low. A chain that passes from one clock to the other gets a
 lockup latch. Clock gates use the kit's ICG behind the ``clock_gate`` wrapper, whose test enable is ``scan_en``,
 so every register shifts while ``scan_en`` is high. The ``shift`` mode runs both clocks at 100 MHz.
+
+1 GHz grade
+-----------
+
+Release 1.3 adds a faster grade of the same block, with ``clk`` at 1 GHz (1.000 ns) and ``cfg_clk`` at 500 MHz
+(2.000 ns), from one source with every ``cfg_clk`` edge on a ``clk`` edge as before. It has release 1.2's
+function, ports, pins, pin order, outline and macros, and the same budgets in cycles. A pass therefore takes at
+most 3,200 cycles (3.2 us) and a three-pass candidate at most 9,600 (9.6 us), so one instance sustains 26
+candidates per 250 us slot where the 900 MHz block sustains 23.
+
+The uncertainties stay at 35 ps (setup, ``clk``), 67 ps (setup, ``cfg_clk``) and 8 ps (hold), because jitter does
+not shrink with the period. Corners, derates, modes, the SLVT limit and the register-file path report are those
+of the 900 MHz block. The port budgets keep their share of the period, since the FFT, the scheduler and the
+AXI fabric move to the same clocks:
+
+=============================  ==========  ==========
+ports                          900 MHz     1 GHz
+=============================  ==========  ==========
+``re_*``                       445 ps      400 ps
+``res_*``                      555 ps      500 ps
+``axil_*`` and ``irq``         1,111 ps    1,000 ps
+resets and scan ports          555 ps      500 ps
+=============================  ==========  ==========
+
+Every port has 5 ns in ``shift`` in both grades, and scan still shifts at 100 MHz. For the static IR drop the
+macro figures scale with the clock, to 4.5 mW for each 256x128 macro and 3.4 mW for each 64x256 macro. The
+grade's clock insertion delay is a figure of its own, given in the integration notes and carried by its Liberty
+models, and the SoC's clock tree is balanced to it as to any new block.
+
+The grade is synthesized afresh from release 1.2's RTL and built by its own flow in build/1ghz (its settings
+and stage files are in flow/1ghz/, its constraints in constraints/func_1ghz.sdc). The 900 MHz releases keep
+their scripts and databases unchanged.
 
 RTL freeze
 ----------
