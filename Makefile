@@ -117,6 +117,7 @@ include flow/eco.mk
 include flow/release.mk
 include flow/1ghz.mk
 include flow/grade_gap.mk
+include flow/rc_fit.mk
 
 # Everything from a clean checkout to GDS and the views, the sign-off command, then the project's own checks,
 # for release 1.1 and then for the ECO of release 1.2. Each part runs to the end, and the target fails if any
