@@ -8,9 +8,9 @@ GRADE_FLOW := $(GRADE_BUILD)/flow
 GRADE_STAMPS := $(GRADE_FLOW)/stamps
 GRADE_DESIGN := flow/1ghz/design.json
 GRADE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
-GRADE_ESTIMATE := $(wildcard flow/1ghz/estimate_rc.tcl)
-GRADE_COMMON := flow/setup.tcl flow/util.tcl flow/1ghz/stage.tcl flow/1ghz/settings.tcl constraints/func_1ghz.sdc \
-  $(GRADE_ESTIMATE)
+GRADE_COMMON := flow/setup.tcl flow/util.tcl flow/1ghz/stage.tcl flow/1ghz/settings.tcl constraints/func_1ghz.sdc
+# Stages from placement on estimate wires, with the grade's fitted RC once it exists
+GRADE_ESTIMATE := $(GRADE_COMMON) $(wildcard flow/1ghz/estimate_rc.tcl)
 grade_script = $(or $(wildcard flow/1ghz/$(1).tcl),flow/$(1).tcl)
 
 # Yosys and the settings check read flow/setup.tcl alone, so they take the grade's values from their environment
@@ -59,13 +59,13 @@ $(GRADE_FLOW)/4_scan.odb: $(GRADE_STAMPS)/4_scan.md5
 
 GRADE_SETTINGS_5_place = PLACE_DENSITY=$(PLACE_DENSITY)
 $(GRADE_STAMPS)/5_place.md5: $(GRADE_FLOW)/4_scan.odb $(GRADE_FLOW)/1_synth.hierarchy.tsv $(call grade_script,place) \
-  $(GRADE_COMMON)
+  $(GRADE_ESTIMATE)
 $(GRADE_FLOW)/5_place.odb: $(GRADE_STAMPS)/5_place.md5
 	$(call grade_stage,place,5_place)
 
 # Shift-mode constraints read cleanly on the placed design
 $(GRADE_STAMPS)/5_place.shift.md5: $(GRADE_FLOW)/5_place.odb constraints/shift.sdc $(call grade_script,check_shift) \
-  $(GRADE_COMMON)
+  $(GRADE_ESTIMATE)
 $(GRADE_FLOW)/5_place.shift.ok: $(GRADE_STAMPS)/5_place.shift.md5
 	$(call grade_stage,check_shift,5_place.shift)
 	touch $@
@@ -76,47 +76,47 @@ $(GRADE_FLOW)/5_place.shift.ok: $(GRADE_STAMPS)/5_place.shift.md5
 # final` builds it.
 GRADE_RELEASE_ODB := build/flow/9_final.odb
 GRADE_SETTINGS_6_stitch = RELEASE_ODB=$(GRADE_RELEASE_ODB) $(firstword $(shell md5sum $(GRADE_RELEASE_ODB) 2>/dev/null))
-$(GRADE_STAMPS)/6_stitch.md5: $(GRADE_FLOW)/5_place.odb $(call grade_script,stitch) flow/stitch.tcl $(GRADE_COMMON)
+$(GRADE_STAMPS)/6_stitch.md5: $(GRADE_FLOW)/5_place.odb $(call grade_script,stitch) flow/stitch.tcl $(GRADE_ESTIMATE)
 $(GRADE_FLOW)/6_stitch.odb $(GRADE_FLOW)/6_stitch.chains.tsv &: $(GRADE_STAMPS)/6_stitch.md5
 	$(call grade_stage,stitch,6_stitch,RELEASE_ODB=$(GRADE_RELEASE_ODB))
 
-$(GRADE_STAMPS)/7_cts.md5: $(GRADE_FLOW)/6_stitch.odb $(call grade_script,cts) $(GRADE_COMMON)
+$(GRADE_STAMPS)/7_cts.md5: $(GRADE_FLOW)/6_stitch.odb $(call grade_script,cts) $(GRADE_ESTIMATE)
 $(GRADE_FLOW)/7_cts.odb: $(GRADE_STAMPS)/7_cts.md5
 	$(call grade_stage,cts,7_cts)
 
-$(GRADE_STAMPS)/8_grt.md5: $(GRADE_FLOW)/7_cts.odb $(call grade_script,route) $(GRADE_COMMON)
+$(GRADE_STAMPS)/8_grt.md5: $(GRADE_FLOW)/7_cts.odb $(call grade_script,route) $(GRADE_ESTIMATE)
 $(GRADE_FLOW)/8_grt.odb: $(GRADE_STAMPS)/8_grt.md5
 	$(call grade_stage,route,8_grt,ROUTE_STAGE=global)
 
 GRADE_SETTINGS_8_route = ROUTE_LAST_ROUND=$(ROUTE_LAST_ROUND)
-$(GRADE_STAMPS)/8_route.md5: $(GRADE_FLOW)/8_grt.odb $(call grade_script,route) $(GRADE_COMMON)
+$(GRADE_STAMPS)/8_route.md5: $(GRADE_FLOW)/8_grt.odb $(call grade_script,route) $(GRADE_ESTIMATE)
 $(GRADE_FLOW)/8_route.odb: $(GRADE_STAMPS)/8_route.md5
 	$(call grade_stage,route,8_route,ROUTE_STAGE=detail $(if $(ROUTE_LAST_ROUND),ROUTE_LAST_ROUND=$(ROUTE_LAST_ROUND)))
 
 $(GRADE_STAMPS)/8_route_extract.md5: $(GRADE_FLOW)/8_route.odb $(call grade_script,extract) flow/eco_util.tcl \
-  $(GRADE_COMMON)
+  $(GRADE_ESTIMATE)
 $(GRADE_FLOW)/8_route.spef: $(GRADE_STAMPS)/8_route_extract.md5
 	$(call grade_stage,extract,8_route_extract,EXTRACT_STAGE=8_route)
 
 GRADE_SETTINGS_8_fix = FIX_LAST_ROUND=$(FIX_LAST_ROUND)
 $(GRADE_STAMPS)/8_fix.md5: $(GRADE_FLOW)/8_route.odb $(GRADE_FLOW)/8_route.spef $(call grade_script,fix) \
-  flow/eco_util.tcl $(GRADE_COMMON)
+  flow/eco_util.tcl $(GRADE_ESTIMATE)
 $(GRADE_FLOW)/8_fix.odb: $(GRADE_STAMPS)/8_fix.md5
 	$(call grade_stage,fix,8_fix,FIX_LAST_ROUND=$(FIX_LAST_ROUND))
 
 $(GRADE_STAMPS)/8_fix_extract.md5: $(GRADE_FLOW)/8_fix.odb $(call grade_script,extract) flow/eco_util.tcl \
-  $(GRADE_COMMON)
+  $(GRADE_ESTIMATE)
 $(GRADE_FLOW)/8_fix.spef: $(GRADE_STAMPS)/8_fix_extract.md5
 	$(call grade_stage,extract,8_fix_extract,EXTRACT_STAGE=8_fix)
 
 GRADE_SETTINGS_8_eco = ECO_REPAIR=$(ECO_REPAIR)
 $(GRADE_STAMPS)/8_eco.md5: $(GRADE_FLOW)/8_fix.odb $(GRADE_FLOW)/8_fix.spef $(call grade_script,eco) \
-  flow/eco_util.tcl $(GRADE_COMMON)
+  flow/eco_util.tcl $(GRADE_ESTIMATE)
 $(GRADE_FLOW)/8_eco.odb: $(GRADE_STAMPS)/8_eco.md5
 	$(call grade_stage,eco,8_eco,ECO_REPAIR=$(ECO_REPAIR))
 
 $(GRADE_STAMPS)/9_final.md5: $(GRADE_FLOW)/8_eco.odb $(GRADE_FLOW)/1_synth.hierarchy.tsv $(call grade_script,final) \
-  $(GRADE_COMMON)
+  $(GRADE_ESTIMATE)
 $(GRADE_FLOW)/9_final.odb $(GRADE_FLOW)/9_final.def $(GRADE_FLOW)/9_final.gds &: $(GRADE_STAMPS)/9_final.md5
 	$(call grade_stage,final,9_final)
 
