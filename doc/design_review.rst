@@ -117,3 +117,33 @@ with chain 3 at 1,201 flops (D3); the framing case and the model's self-test pas
 checks passed 17 of 17 in build/eco beside release 1.1's 17 of 17 in the same run (D5); and the hold step found
 every new endpoint above its 15 ps margin in both modes, so no delay cell went in, and hold passed in both modes
 at +2.5 ps (D6).
+
+Release 1.3: 1 GHz grade
+------------------------
+
+The 1 GHz grade changes the clocks and port budgets, not the function, so its plan was read against the budgets
+and at limits and mode changes. The timing, port, SRAM, crossing, IR and cycle budgets were recomputed and held.
+Three faults were found, each checked against the project's own release checks.
+
+=====  ===================================================  ========  ===========================================  ==============================
+item   failing case                                         severity  fix                                          covered by
+=====  ===================================================  ========  ===========================================  ==============================
+G1     A shared flow script changed for the grade alters    serious   Released stage scripts and settings stay     CI step ``release_stamps``
+       a released stage, and nothing before the hours-long            byte for byte, and every released stage      (``make
+       release run notices. A digest of the GDS differs on            runs on its release thread count. The        check-release-stamps``, seen to
+       every run, because the writer stamps its write                 grade's differences live in flow/1ghz/ and   fail on a changed script byte);
+       time, so a check that includes it fails with                   constraints/func_1ghz.sdc. The released      ``make check-release-digests``
+       nothing changed.                                               stamps and digests are recorded (GDS left    in the release run
+                                                                      out, SPEF without its date line).
+G2     Lowering the grade's clock insertion delay by 45 to  serious   The grade keeps footprint and function,      the grade's views read-back;
+       85 ps clocks its registers that much earlier. If               not latency. Its insertion delay is a        integration notes, 1 GHz grade
+       the SoC keeps a tree balanced to release 1.2's                 figure of its own, given in the integration
+       345 ps, the neighbours lose that much hold on                  notes and carried by its Liberty models,
+       ``res_*`` and ``re_tready``, while the grade's own             and the SoC balances its tree to it.
+       sign-off, counted from its mean arrival, passes.
+G3     The outline is fixed, and a fresh synthesis at a     moderate  The grade keeps the 900 MHz block's band     ``make 1ghz-area`` at every
+       10% shorter period with upsizing, buffering and                (52% plus or minus 3%), reports cell area    stage; the utilization check
+       hold cells grows the cell area by about 10%, to                at every stage, and uses threshold swaps     on the grade's final database
+       about 54% utilization, with no bound given.                    and the clock tree before upsizing and
+                                                                      buffering.
+=====  ===================================================  ========  ===========================================  ==============================
