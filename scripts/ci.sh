@@ -24,7 +24,7 @@ share() {
     fi
   fi
 }
-steps=(model_selftest cases_reproduce signoff_function eco_function flow_to_placement signoff_early floorplan_check
+steps=(model_selftest cases_reproduce release_stamps signoff_function eco_function flow_to_placement signoff_early floorplan_check
   grade_synthesis_to_scan grade_placement grade_signoff_early grade_floorplan_check)
 
 results=build/ci/steps
@@ -122,6 +122,7 @@ make eco-sources > "$results/eco_sources.log" 2>&1 || cat "$results/eco_sources.
 (
   step model_selftest python3 model/selftest.py
   step cases_reproduce bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases >/dev/null && diff -r -x README.rst -x eco_diff tests/cases build/ci/cases'
+  step release_stamps make check-release-stamps
 ) &
 (
   share function
