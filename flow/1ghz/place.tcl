@@ -1,40 +1,7 @@
-# Placement of the 1 GHz grade: the release's stage (flow/place.tcl) with new cells kept in the regions they
-# stand in, a setup margin, and short repair rounds after legalization until they stop gaining
+# Placement of the 1 GHz grade: the release's stage (flow/place.tcl) with a setup margin, and short repair rounds
+# after legalization until they stop gaining
 
 source flow/util.tcl
-
-# Cells that stand inside a decoder region without being its members join it before each legalization. Port
-# and repair buffers join no group, and the legalizer moves every cell that is not a member out of a region: at
-# 1 GHz it set repair buffers down at the regions' edges, up to 33 um from their loads, and the first repair
-# rounds lost 65 ps of the 70 ps that each had gained.
-proc join_regions {} {
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} continue
-    foreach box [$region getBoundaries] {
-      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-    if {[$inst getPlacementStatus] ni {PLACED SUGGESTED}} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach entry $boxes {
-      lassign $entry group x1 y1 x2 y2
-      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  puts "cells joined to the region they stand in: $joined"
-}
 
 load_stage $build_dir/4_scan.odb
 read_constraints func
@@ -174,7 +141,6 @@ repair_design
 
 # Repair buffers can land over the 84 um RE buffers, up to 160 rows from a free row
 set displacement {1000 400}
-join_regions
 detailed_placement -max_displacement $displacement
 stamp "electrical repair"
 estimate_parasitics -placement
@@ -186,17 +152,17 @@ report_slack_per_clock
 set setup_margin 25
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
-join_regions
 detailed_placement -max_displacement $displacement
 stamp "setup repair"
 
-# Legalizing the resized cells in the full regions gives back tens of ps (56 ps at 1 GHz after the release's one
-# short round), so short rounds follow until one gains less than 2 ps, four at most
+# Legalization gives back tens of ps after each repair, because it moves every cell that is not a member of a
+# decoder region out of it, repair buffers included (56 ps at 1 GHz after the release's one short round), so
+# short rounds follow until one gains less than 2 ps, four at most. Making those buffers members instead sent
+# the legalizer's region placement to the regions' edges and left their middles empty.
 estimate_parasitics -placement
 set previous [worst_slack -max]
 for {set round 1} {$round <= 4} {incr round} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 5
-  join_regions
   detailed_placement -max_displacement $displacement
   estimate_parasitics -placement
   set slack [worst_slack -max]
