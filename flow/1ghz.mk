@@ -161,3 +161,170 @@ GRADE_AREA_STAGES := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_scan.odb 5_place.odb 
 	  grep '^area ' $(GRADE_FLOW)/logs/area.log || { echo "no area line for $$stage"; exit 1; }; \
 	done; \
 	[ $$built -gt 0 ] || { echo "no stage of the grade built in $(GRADE_FLOW)"; exit 1; }
+
+# Hand-off views, as the release's views rules make them, through flow/1ghz/views.tcl, which runs the released
+# views script with the grade's functional constraints. Like the release's, the sessions set no thread count.
+GRADE_VIEWS := $(GRADE_FLOW)/views
+GRADE_VIEW_NAMES := pscch_dec.v pscch_dec.lef pscch_dec.func.sdc pscch_dec.shift.sdc pscch_dec_SS.lib \
+  pscch_dec_FF.lib pscch_dec_SS.ports.tsv pscch_dec_FF.ports.tsv
+GRADE_VIEW_FILES := $(addprefix $(GRADE_VIEWS)/,$(GRADE_VIEW_NAMES))
+GRADE_VIEWS_COMMON := flow/setup.tcl flow/views.tcl flow/1ghz/views.tcl
+
+# grade_views(view)
+grade_views = mkdir -p $(GRADE_FLOW)/logs && \
+  (env FLOW_BUILD=$(GRADE_FLOW) VIEW=$(1) openroad -no_init -no_splash -exit flow/1ghz/views.tcl) \
+  > $(GRADE_FLOW)/logs/views_$(1).log 2>&1 || (tail -30 $(GRADE_FLOW)/logs/views_$(1).log; exit 1)
+
+$(GRADE_STAMPS)/views_files.md5: $(GRADE_FLOW)/9_final.odb constraints/func_1ghz.sdc $(GRADE_VIEWS_COMMON)
+$(GRADE_STAMPS)/views_shift.md5: $(GRADE_FLOW)/9_final.odb constraints/shift.sdc $(GRADE_VIEWS_COMMON)
+$(GRADE_STAMPS)/views_SS.md5 $(GRADE_STAMPS)/views_FF.md5 $(GRADE_STAMPS)/views_TT.md5: $(GRADE_FLOW)/9_final.odb \
+  $(GRADE_VIEWS)/pscch_dec.spef $(GRADE_VIEWS)/pscch_dec.model.sdc $(GRADE_VIEWS_COMMON)
+$(GRADE_STAMPS)/check_views.md5: $(GRADE_VIEW_FILES) $(GRADE_FLOW)/9_final.odb flow/setup.tcl scripts/check_views.tcl \
+  flow/1ghz/check_views.tcl scripts/check_views_pair.v
+
+$(GRADE_VIEWS)/pscch_dec.v $(GRADE_VIEWS)/pscch_dec.lef $(GRADE_VIEWS)/pscch_dec.spef $(GRADE_VIEWS)/pscch_dec.func.sdc \
+  $(GRADE_VIEWS)/pscch_dec.model.sdc &: $(GRADE_STAMPS)/views_files.md5
+	$(call grade_views,files)
+
+$(GRADE_VIEWS)/pscch_dec.shift.sdc: $(GRADE_STAMPS)/views_shift.md5
+	$(call grade_views,shift)
+
+$(GRADE_VIEWS)/pscch_dec_%.lib $(GRADE_VIEWS)/pscch_dec_%.ports.tsv: $(GRADE_STAMPS)/views_%.md5
+	$(call grade_views,$*)
+
+$(GRADE_FLOW)/logs/views_TT.log: $(GRADE_STAMPS)/views_TT.md5
+	$(call grade_views,TT)
+
+$(GRADE_VIEWS)/pscch_dec.gds: $(GRADE_FLOW)/9_final.gds
+	cp $< $@
+
+# Read-back of the views. The parts that do not depend on the clocks (each SDC alone, the LEF against the final
+# database, both Liberty files against the LEF) are the release's; flow/1ghz/check_views.tcl holds the
+# functional SDC to the grade's clocks and budgets and times the Liberty pair at them. GRADE_CHECK_FLOW points
+# the read-back, and the project checks below, at another folder that holds a final database and its views.
+GRADE_CHECK_FLOW ?= $(GRADE_FLOW)
+GRADE_CHECK_VIEWS ?= $(GRADE_CHECK_FLOW)/views
+GRADE_CHECK_LOGS ?= $(GRADE_CHECK_FLOW)/logs
+grade_part_tool = $(if $(filter func_sdc func_budgets shift_sdc,$(1)),sta,openroad)
+grade_part_script = $(if $(filter func_budgets SS FF,$(1)),flow/1ghz/check_views.tcl,scripts/check_views.tcl)
+
+# grade_check_views(part, views folder, flow folder, logs folder)
+grade_check_views = mkdir -p $(4) && \
+  env CHECK=$(1) CHECK_VIEWS=$(2) FLOW_BUILD=$(3) $(call grade_part_tool,$(1)) -no_init -no_splash -exit \
+  $(call grade_part_script,$(1)) > $(4)/check_views_$(1).log 2>&1; status=$$?; \
+  grep -E '^(check |check_views|worst |insertion delay|model against)' $(4)/check_views_$(1).log; \
+  [ $$status -eq 0 ] || { tail -5 $(4)/check_views_$(1).log; exit 1; }
+
+$(GRADE_VIEWS)/check_views.ok: $(GRADE_STAMPS)/check_views.md5
+	$(call grade_check_views,func_sdc,$(GRADE_VIEWS),$(GRADE_FLOW),$(GRADE_FLOW)/logs)
+	$(call grade_check_views,func_budgets,$(GRADE_VIEWS),$(GRADE_FLOW),$(GRADE_FLOW)/logs)
+	$(call grade_check_views,shift_sdc,$(GRADE_VIEWS),$(GRADE_FLOW),$(GRADE_FLOW)/logs)
+	$(call grade_check_views,lef,$(GRADE_VIEWS),$(GRADE_FLOW),$(GRADE_FLOW)/logs)
+	$(call grade_check_views,SS,$(GRADE_VIEWS),$(GRADE_FLOW),$(GRADE_FLOW)/logs)
+	$(call grade_check_views,FF,$(GRADE_VIEWS),$(GRADE_FLOW),$(GRADE_FLOW)/logs)
+	touch $@
+
+.PHONY: 1ghz-check-views-part 1ghz-check-views-bad
+1ghz-check-views-part:
+	@$(call grade_check_views,$(PART),$(GRADE_CHECK_VIEWS),$(GRADE_CHECK_FLOW),$(GRADE_CHECK_LOGS))
+
+# The read-back must fail on bad views, each made in a scratch copy: the release's three faults, a functional
+# SDC with the release's period or a budget of the release, and the SoC's clk arriving 85 ps after the block's,
+# as it would at a grade with an 85 ps shorter tree if the SoC kept its tree balanced to release 1.2
+GRADE_BAD_VIEWS := $(GRADE_CHECK_FLOW)/bad_views
+1ghz-check-views-bad: $(addprefix $(GRADE_CHECK_VIEWS)/,$(GRADE_VIEW_NAMES))
+	@set -e; \
+	for fault in pin_layer pin_removed liberty_cut clock_period port_budget reference_late; do \
+	  rm -rf $(GRADE_BAD_VIEWS); \
+	  mkdir -p $(GRADE_BAD_VIEWS); \
+	  cp $^ $(GRADE_BAD_VIEWS)/; \
+	  case $$fault in \
+	    pin_layer) sed -i '/PIN re_tvalid/,/END re_tvalid/s/LAYER M4 ;/LAYER M6 ;/' $(GRADE_BAD_VIEWS)/pscch_dec.lef; \
+	      part=lef;; \
+	    pin_removed) sed -i '/PIN res_crc_ok/,/END res_crc_ok/d' $(GRADE_BAD_VIEWS)/pscch_dec.lef; \
+	      part=lef;; \
+	    liberty_cut) head -c 100000 $(GRADE_CHECK_VIEWS)/pscch_dec_FF.lib > $(GRADE_BAD_VIEWS)/pscch_dec_FF.lib; \
+	      part=FF;; \
+	    clock_period) sed -i 's/^\(create_clock -name clk -period\) 1000\.0000 /\1 1111.0000 /' \
+	      $(GRADE_BAD_VIEWS)/pscch_dec.func.sdc; \
+	      part=func_budgets;; \
+	    port_budget) sed -i 's/^\(set_input_delay\) 400\.0000 \(.* -max .*\[get_ports {re_tvalid}\]\)$$/\1 445.0000 \2/' \
+	      $(GRADE_BAD_VIEWS)/pscch_dec.func.sdc; \
+	      part=func_budgets;; \
+	    reference_late) awk -F '\t' -v OFS='\t' '$$1 == "reference" && $$2 == "clk" {$$6 += 85; $$7 += 85} 1' \
+	      $(GRADE_CHECK_VIEWS)/pscch_dec_FF.ports.tsv > $(GRADE_BAD_VIEWS)/pscch_dec_FF.ports.tsv; \
+	      part=FF;; \
+	  esac; \
+	  changed=0; \
+	  for name in $(GRADE_VIEW_NAMES); do \
+	    cmp -s $(GRADE_CHECK_VIEWS)/$$name $(GRADE_BAD_VIEWS)/$$name || changed=1; \
+	  done; \
+	  if [ $$changed -eq 0 ]; then \
+	    echo "bad view $$fault: the fault was not made"; \
+	    exit 1; \
+	  fi; \
+	  if $(MAKE) --no-print-directory -s 1ghz-check-views-part PART=$$part GRADE_CHECK_VIEWS=$(GRADE_BAD_VIEWS) \
+	    GRADE_CHECK_LOGS=$(GRADE_BAD_VIEWS) > $(GRADE_BAD_VIEWS).$$fault.log 2>&1; then \
+	    echo "bad view $$fault: the read-back passed"; \
+	    exit 1; \
+	  fi; \
+	  echo "bad view $$fault: the read-back failed as it should:"; \
+	  grep -E ': FAIL|passed, [0-9]+ failed' $(GRADE_BAD_VIEWS).$$fault.log; \
+	done; \
+	rm -rf $(GRADE_BAD_VIEWS)
+
+# The project's own checks, as project-checks (flow/checks.mk) runs and counts them: the released simulations on
+# the grade's netlist, chains and sources, and check-final and check-clocks through the grade's stage runner, so
+# that the register-file path, the clock trees and the crossings are timed with the grade's constraints
+GRADE_CHECKS ?= $(GRADE_BUILD)/checks
+GRADE_CHECK_ARGS = CHECK_FLOW=$(GRADE_CHECK_FLOW) CHECKS_BUILD=$(GRADE_CHECKS) \
+  CHECK_CHAINS=$(GRADE_CHECK_FLOW)/6_stitch.chains.tsv CHECK_DESIGN=$(GRADE_DESIGN)
+
+.PHONY: 1ghz-views 1ghz-check-final 1ghz-check-clocks 1ghz-project-checks 1ghz-project-checks-run 1ghz-signoff
+1ghz-views: $(GRADE_VIEW_FILES) $(GRADE_VIEWS)/pscch_dec.spef $(GRADE_VIEWS)/pscch_dec.gds \
+  $(GRADE_VIEWS)/check_views.ok $(GRADE_FLOW)/logs/views_TT.log
+
+1ghz-check-final: $(GRADE_CHECK_FLOW)/9_final.odb
+	env FLOW_BUILD=$(GRADE_CHECK_FLOW) CHECK_OUT=$(GRADE_CHECKS)/final STAGE_SCRIPT=scripts/check_final.tcl \
+		openroad -no_init -no_splash -exit flow/1ghz/stage.tcl
+
+1ghz-check-clocks: $(GRADE_CHECK_FLOW)/9_final.odb
+	@status=0; \
+	for corner in SS FF; do \
+	  env FLOW_BUILD=$(GRADE_CHECK_FLOW) CORNER=$$corner STAGE_SCRIPT=scripts/check_clocks.tcl \
+	    openroad -no_init -no_splash -exit flow/1ghz/stage.tcl || status=1; \
+	done; \
+	exit $$status
+
+1ghz-project-checks: 1ghz-views $(GRADE_FLOW)/6_stitch.chains.tsv
+	@$(MAKE) --no-print-directory 1ghz-project-checks-run
+
+# Every check line counts. A target that fails without a FAIL line, or prints no check at all, counts as one
+# failure.
+1ghz-project-checks-run:
+	@mkdir -p $(GRADE_CHECKS); \
+	passed=0; \
+	failed=0; \
+	for target in scan-sim reset-sim survivor-loop 1ghz-check-final 1ghz-check-clocks; do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target $(GRADE_CHECK_ARGS) 2>&1 | tee $(GRADE_CHECKS)/$$target.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  target_passed=$$(grep -c '^check [a-z_]*: PASS' $(GRADE_CHECKS)/$$target.log); \
+	  target_failed=$$(grep -c '^check [a-z_]*: FAIL' $(GRADE_CHECKS)/$$target.log); \
+	  if [ $$target_failed -eq 0 ] && { [ $$status -ne 0 ] || [ $$target_passed -eq 0 ]; }; then \
+	    target_failed=1; \
+	  fi; \
+	  passed=$$((passed + target_passed)); \
+	  failed=$$((failed + target_failed)); \
+	done; \
+	echo "project checks of the 1 GHz grade: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The sign-off command on the grade's configuration, then its project checks; both run to the end
+1ghz-signoff: 1ghz-views eco-sources
+	@mkdir -p $(GRADE_BUILD)/signoff; \
+	signoff run signoff/pscch_dec_1ghz.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(GRADE_BUILD)/signoff/signoff.out; \
+	verdict=$${PIPESTATUS[0]}; \
+	$(MAKE) --no-print-directory 1ghz-project-checks; \
+	checks=$$?; \
+	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
