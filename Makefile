@@ -120,8 +120,9 @@ include flow/grade_gap.mk
 include flow/rc_fit.mk
 
 # Everything from a clean checkout to GDS and the views, the sign-off command, then the project's own checks,
-# for release 1.1 and then for the ECO of release 1.2. Each part runs to the end, and the target fails if any
-# does.
+# for release 1.1, for the ECO of release 1.2 and for the 1 GHz grade, each built by its own rules. The released
+# netlists and databases are then held to the digests of their release runs, so that the later parts are seen to
+# have left them as they were. Each part runs to the end, and the target fails if any does.
 signoff: views
 	@mkdir -p build/signoff; \
 	signoff run signoff/pscch_dec.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/signoff.out; \
@@ -130,7 +131,11 @@ signoff: views
 	checks=$$?; \
 	$(MAKE) --no-print-directory eco-signoff; \
 	eco=$$?; \
-	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ] && [ $$eco -eq 0 ]
+	$(MAKE) --no-print-directory 1ghz-signoff; \
+	grade=$$?; \
+	$(MAKE) --no-print-directory check-release-digests; \
+	digests=$$?; \
+	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ] && [ $$eco -eq 0 ] && [ $$grade -eq 0 ] && [ $$digests -eq 0 ]
 
 clean:
-	rm -rf $(BUILD) build/checks build/signoff build/eco
+	rm -rf $(BUILD) build/checks build/signoff build/eco build/1ghz
