@@ -170,6 +170,17 @@ build/eco/flow/stamps/, build/1ghz/flow/stamps/) of the MD5 sums of its input fi
 only when the content of its inputs changes, not their dates. Everything is built under build/, which may be
 a link to a cache folder.
 
+The grade's hand-off views come from `make 1ghz-views`, into build/1ghz/flow/views/. flow/1ghz/views.tcl runs
+the released views script with the grade's functional constraints, and the views are read back as release 1.2's
+are. The read-back also holds the functional SDC to the grade's clocks and port budgets and times the pair of
+Liberty models at them (flow/1ghz/check_views.tcl), and `make 1ghz-check-views-bad` shows it failing on six
+broken views. `make 1ghz-project-checks` runs the 17 project checks on the grade's database, netlist and chains in
+build/1ghz/checks, with check-final and check-clocks run through flow/1ghz/stage.tcl so that they time the grade
+with its own constraints. `make 1ghz-signoff` runs `signoff run signoff/pscch_dec_1ghz.toml` and then those
+checks. `make signoff` now covers three designs. After release 1.1's and release 1.2's parts it builds and signs
+off the grade, and it ends with `make check-release-digests`, which holds the released netlists and databases to
+the digests of their release runs.
+
 ## Hand-off views
 
 Release 1.2's views come from the ECO's final database: `make eco-views` writes them into build/eco/flow/views/.
