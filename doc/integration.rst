@@ -356,6 +356,42 @@ count once in the arc and again at the SoC's load. With that, the derates taken 
 the pair's clocks counting from the reference pin as the block does, every input slack and every output setup
 slack of the pair agrees with the block's within 5 ps, except the two scan outputs above.
 
+1 GHz grade
+-----------
+
+Release 1.3 adds a 1 GHz grade of the block (the specification, 1 GHz grade). It is the same footprint and
+function as release 1.2, with ``clk`` at 1.000 ns and ``cfg_clk`` at 2.000 ns, and sustains 26 candidates per
+250 us slot where release 1.2 sustains 23. The grade is not signed off yet and has no hand-off views: its flow
+reaches global routing, where setup at SS still misses (runs/2026-12-25-1ghz-closure.rst). Integrate release 1.2
+until the grade's views exist. ``make 1ghz-views`` will write them from the grade's final database into
+``build/1ghz/flow/views``, with the same files and read-back as release 1.2's, and the written functional SDC
+carries the grade's clocks and budgets.
+
+======================================  ===============================  ===============================================
+figure                                  release 1.2, 900 MHz             1 GHz grade
+======================================  ===============================  ===============================================
+``clk``, ``cfg_clk`` periods            1,111 ps, 2,222 ps               1,000 ps, 2,000 ps
+uncertainty                             35, 67 ps setup, 8 ps hold       the same
+budgets ``re_*``, ``res_*``             445 ps, 555 ps                   400 ps, 500 ps
+budgets ``axil_*`` and ``irq``, other   1,111 ps, 555 ps                 1,000 ps, 500 ps
+``clk`` insertion delay, mean at SS     344.6 ps (routed)                344.0 ps after the clock tree, before routing
+                                                                         (attempt 3, placement estimates)
+``clk`` insertion delay, mean at FF     207.0 ps (routed)                202.1 ps, as above
+``clk`` spread over all registers, SS   113.4 ps (routed)                72.5 ps after the clock tree (attempt 3)
+macro power for the IR analysis         4.0 and 3.0 mW                   4.5 and 3.4 mW
+power at the workload, TT               47.0 mW                          not measured (no routed database)
+static IR drop, VDD and VSS             1.45%, 1.33%                     not measured (no routed database)
+======================================  ===============================  ===============================================
+
+The grade's insertion delay is a hand-off figure of its own. Every port budget counts from the block's mean
+register clock arrival, so the SoC's tree must be balanced to the figure in the grade's Liberty models and in
+this table, not to release 1.2's. A SoC tree balanced for 345 ps against a grade whose registers are clocked
+earlier takes the difference from hold at ``res_*`` and ``re_tready``, while the grade's own sign-off, counted
+from its own mean arrival, still passes. The read-back of the grade's views holds this case: with the SoC clock
+85 ps later than the block's, the Liberty pair fails hold at FF (-64.8 ps on a trial copy). The figure in the
+table is taken after the clock tree with placement estimates and will move with routing; the grade's final
+database gives the one to use.
+
 Estimates and open figures
 --------------------------
 

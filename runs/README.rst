@@ -53,6 +53,14 @@ run                             stage reached   LIST_SIZE  cells     WNS clk    
 2026-12-25-decode-fail-eco      ECO             4          --        +3.3 ps    +305.5 ps    0 ns      +2.2 ps   0         0       --
 2026-12-25-decode-fail-eco      sign-off run    4          64,620    +3.3 ps    --           0 ns      +2.5 ps   0         0       51.5%
 2026-12-25-1ghz-gap             1 GHz timing    4          64,620    -107.7 ps  +243.3 ps    -58.3 ns  +2.5 ps   --        --      51.5%
+2026-12-25-1ghz-closure         placement       4          59,131    -56.2 ps   +344.7 ps    -0.62 ns  not run   --        --      49.5%
+2026-12-25-1ghz-closure         clock tree      4          63,462    -8.3 ps    +62.8 ps     -0.04 ns  +4.7 ps   --        --      51.1%
+2026-12-25-1ghz-closure         global route    4          66,764    -81.9 ps   +38.5 ps     -5.41 ns  +14.6 ps  0         --      52.1%
+2026-12-25-1ghz-closure         placement       4          59,956    +4.6 ps    +284.6 ps    0 ns      not run   --        --      50%
+2026-12-25-1ghz-closure         clock tree      4          --        -6.5 ps    +79.3 ps     -0.03 ns  --        --        --      --
+2026-12-25-1ghz-closure         placement       4          59,674    -41.6 ps   +284.6 ps    -0.96 ns  not run   --        --      49.6%
+2026-12-25-1ghz-closure         clock tree      4          63,240    -19.0 ps   +64.3 ps     -0.07 ns  +4.5 ps   --        --      51.0%
+2026-12-25-1ghz-closure         global route    4          66,326    -156.3 ps  +88.6 ps     -15.7 ns  +9.6 ps   0         --      52.0%
 ==============================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
 
 The sign-off runs' DRC figures count the deck's markers beyond a stock block's; the router left 24,684 in the
@@ -64,3 +72,6 @@ The ECO apply stage's overflow was not measured (n/m): its incremental global ro
 and printed no overflow figure. The cell counts of the synthesis runs are per module before flattening, and the placement's
 counts exclude taps and macros. The 1 GHz timing row is release 1.2's final database timed with the 1 GHz grade's
 constraints (``clk`` 1.000 ns, ``cfg_clk`` 2.000 ns), with nothing built.
+The 1 GHz closure rows are the grade's three attempts in order, at 1.000 ns: the release's stages, then the
+fitted wire RC with repair buffers joined to the decoder regions (stopped in global routing), then the grade's
+placement and clock-tree stages. From the second attempt on, the estimates use the fitted wire RC.

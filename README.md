@@ -1,5 +1,10 @@
 # pscch_dec
 
+**Release 1.3, a 1 GHz grade of the block, is in progress and not signed off.** Its flow reaches global routing,
+where setup at SS still misses 1.000 ns by 113 to 156 ps on the register file's read-through-leaf loop
+(runs/2026-12-25-1ghz-closure.rst). Releases 1.2 and 1.1 stay signed off at 900 MHz, with their scripts,
+settings and databases unchanged.
+
 **Release 1.2 (commit 54e94dc) is signed off**, and release 1.1 (commit c6558ba) with it: one `make signoff
 NUM_THREADS=11 SIGNOFF_ARGS=--record` on a clean clone of 54e94dc ended SIGNOFF PASS for release 1.1's
 configuration (27 passed) and for the ECO's (28 passed), with 17 of 17 project checks on each database. Release
@@ -17,6 +22,48 @@ decoded again, for up to three passes. Results leave on a valid/ready port.
 The specification is doc/specification.rst, the ports and registers are in doc/interface.rst, the design
 review table is doc/design_review.rst, and doc/integration.rst is for chip integration. The reference model is
 in model/.
+
+## Release 1.3: the 1 GHz grade
+
+The grade runs `clk` at 1.000 ns and `cfg_clk` at 2.000 ns, so one instance sustains 26 candidates per 250 us slot
+where release 1.2 sustains 23. It keeps release 1.2's function, ports, pins, pin order, outline and macros and
+the same budgets in cycles (the specification, 1 GHz grade). It is synthesized afresh from release 1.2's RTL and
+built by its own flow in build/1ghz (flow/1ghz.mk). The released stage scripts run unchanged for the grade
+through flow/1ghz/stage.tcl, which lays the grade's settings (flow/1ghz/settings.tcl: constraints/func_1ghz.sdc,
+the mapping target, release 1.1's core, the fitted wire RC) over flow/util.tcl; a stage that works differently
+has its own script in flow/1ghz/ (placement, clock tree, scan stitch, views). Its sign-off configuration is
+signoff/pscch_dec_1ghz.toml, with the locked limits and a frozen table that keeps ports, pins, pin order and
+outline against release 1.1's final database.
+
+Releases 1.1 and 1.2 are held as they were: every released stage runs at the thread count of its release build
+whatever NUM_THREADS says (14, and 12 for the ECO's apply and route stages), flow/release_stamps.txt keeps every
+released stage's content stamp and flow/release_digests.txt the digests of their netlists, databases and SPEF,
+and CI recomputes the stamps from the committed files (`make check-release-stamps`, 38 of 38).
+
+| target | grade | grade, best so far | run | release 1.2, 54e94dc |
+|---|---|---|---|---|
+| clocks | `clk` 1.000 ns, `cfg_clk` 2.000 ns | constraints/func_1ghz.sdc | | 1.111 ns, 2.222 ns |
+| port budgets | 400 ps `re_`, 500 ps `res_`, 1,000 ps `axil_` and `irq`, 500 ps other ports | written back as the grade's SDC and held to these by the views read-back, on a copy of release 1.2's database | `make 1ghz-views` trial, 4a7067a | 445, 555, 1,111, 555 ps |
+| setup at SS | WNS >= 0 | at global route: -113.3 ps, 287 endpoints with the platform's wire RC (attempt 1, a fresh session; the stage read -81.9 ps); -156.3 ps, -15.7 ns TNS with the fitted RC (attempt 3) | runs/2026-12-25-1ghz-closure.rst | +3.3 ps, routed and extracted |
+| release 1.2's database at 1 GHz | | -107.7 ps, -58.3 ns TNS, 1,153 endpoints (704 in the register file) | `make grade-gap`, runs/2026-12-25-1ghz-gap.rst | |
+| hold at SS and FF | WNS >= 0 | +9.6 ps at global route | attempt 3 | +3.1 ps SS, +2.5 ps FF |
+| register file read through PE to write | positive slack | -41.6 ps at placement (ideal clocks); the worst path of every stage | attempt 3 | +3.3 ps |
+| cycles | 3,200 a pass, 9,600 a candidate, 8 per information bit | 2,919, 8,419, 7 (the bench at 1 ns) | `signoff run --only lock,design,bench` on the grade's configuration, e2fc248 | the same |
+| bench, coverage, mutants | pass | pass: 16 of 16 bench items, coverage and mutants pass; gatesim passes on the synthesized netlist | whole sign-off run on the tree of ee9f1c2: 6 passed, 25 failed for lack of a routed database | pass |
+| SLVT | at most 28% of cells | 4.2% after placement | attempt 3 | 1.7% |
+| utilization | 52% plus or minus 3% | 52.0% at global route (66,326 cells, 9,609.7 um2 of cells) | attempt 3, `make 1ghz-area` | 51.5% |
+| `clk` insertion and skew, all registers | reported | 344.0 ps mean, 309.0 to 381.5 ps at SS (202.1 ps, 180.3 to 225.0 ps at FF) after the clock tree, placement estimates | attempt 3 | 344.6 ps, 113.4 ps skew at SS, routed |
+| static IR drop | 3% per rail (4.5 and 3.4 mW per macro) | not measured: no routed database | | 1.45%, 1.33% (4 and 3 mW) |
+| routing, DRC, LVS | clean | not routed | | pass |
+| sign-off | SIGNOFF PASS | not signed off: signoff/pending lists the 25 checks that need the routed database | whole `signoff run signoff/pscch_dec_1ghz.toml` on the tree of ee9f1c2 | SIGNOFF PASS |
+
+Slack figures rest on the SRAMs' typical views and are estimates. The grade's flow took three attempts to global
+routing this far. Every one fails on the same loop: the register file's select registers, the read crossbar, the
+leaf logic and the write of the lower stages in one cycle, about 1,060 ps of data at SS before repair, where the
+clock tree's skew is not the cause. After repair nearly every cell on it is SLVT; what is left is wire, and the
+repair buffers that should shorten it are legalized out of the register file's region. The plan's last lever, one
+more cycle in the survivor loop (7 of 8 are used), has not been started. The grade's latest placement is
+runs/2026-12-25-1ghz-placement.png.
 
 ## Release
 
