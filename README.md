@@ -178,14 +178,15 @@ self-test, checks that the committed case sets are reproduced by their generator
 `signoff run signoff/pscch_dec.toml --only lock,design,bench,coverage,mutants` and the same on the ECO's
 configuration (after `make eco-sources` and the patched model's self-test), takes the flow through placement
 (`make ci-flow`), runs `signoff run --early` on the placed database, and holds the placed design to the
-floorplan targets (`make check-floorplan`). It takes the 1 GHz grade the same way: its synthesis, floorplan, power
+floorplan targets (`make check-floorplan`). It also recomputes every released stage's content stamp from the
+committed files and holds it to flow/release_stamps.txt (`make check-release-stamps`). It takes the 1 GHz grade the same way: its synthesis, floorplan, power
 grid and scan flops beside the release's own, its placement after the function runs (`make 1ghz-ci-flow`), then
 `signoff run signoff/pscch_dec_1ghz.toml --early` on its placed database and `make 1ghz-check-floorplan`. It
 ends with a line `ci: N passed, N failed`. The function runs of both configurations go one after
-the other beside the flow, each share of the cores held by affinity. The grade's steps have not been rehearsed
-in CI yet. A rehearsal of `.ci/run` on 516e8ba from a clean clone with an empty HOME and
-environment passed 7 of 7 steps in 917 s (the flow to placement 876 s, the two function runs 184 s and 182 s); the
-landed CI run of a51a6b6 took 1,046 s.
+the other beside the flow, each share of the cores held by affinity. A rehearsal of `.ci/run` on 0c26f72 from a
+clean clone with an empty HOME and environment passed 12 of 12 steps in 1,244 s: the release's flow to placement
+773 s, the two function runs 154 s and 170 s, then the grade's placement 888 s on their share (its synthesis to
+scan flops, 128 s, ran beside the release's flow). The rehearsal of 516e8ba, before the grade, took 917 s.
 
 `make signoff` builds everything from a clean checkout: synthesis, floorplan, power grid, scan flops, placement
 (with the scan-enable buffer tree), scan stitching, clock trees, global and detailed routing, the routing ECO
@@ -211,8 +212,9 @@ the ECO configuration's frozen table again. The 1 GHz grade (flow/1ghz.mk) build
 cell area and utilization of every stage built. It synthesizes release 1.2's patched RTL afresh and runs the
 released stage scripts unchanged through flow/1ghz/stage.tcl, which lays the grade's settings
 (flow/1ghz/settings.tcl: its constraints, mapping target and fixed core) over flow/util.tcl. A stage that works
-differently for the grade has its own script under flow/1ghz/, so far the stitch stage, which puts the scan pins
-back where release 1.1 has them. Each stage depends on a stamp (build/flow/stamps/,
+differently for the grade has its own script under flow/1ghz/: placement (a setup margin and repair rounds after
+legalization), the clock tree (larger register leaves, the SRAM taps behind buffer chains), the stitch stage,
+which puts the scan pins back where release 1.1 has them, and the views. Each stage depends on a stamp (build/flow/stamps/,
 build/eco/flow/stamps/, build/1ghz/flow/stamps/) of the MD5 sums of its input files and the settings that it reads, so a stage runs again
 only when the content of its inputs changes, not their dates. Everything is built under build/, which may be
 a link to a cache folder.
