@@ -1,7 +1,43 @@
-# Placement of the 1 GHz grade: the release's stage (flow/place.tcl) with a setup margin, and short repair rounds
-# after legalization until they stop gaining
+# Placement of the 1 GHz grade: the release's stage (flow/place.tcl) with a setup margin, repair buffers kept in
+# the decoder regions they stand in, and short repair rounds after legalization until they stop gaining
 
 source flow/util.tcl
+
+# Setup repair's buffers that stand inside a decoder region join it before each legalization after repair.
+# They join no group when they are made, and the legalizer moves every cell that is not a member out of a
+# region, so the buffers landed at the regions' edges, up to 33 um from their loads, and each legalization took
+# back most of what its repair round had gained. The port and electrical repair buffers stay out: with those
+# 948 joined too, the regions tipped into edge packing.
+proc join_repair_buffers {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[string first . $name] >= 0 || [string match *_reg $name] || [string match cell_* $name]} continue
+    if {[$inst getPlacementStatus] ni {PLACED SUGGESTED}} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach entry $boxes {
+      lassign $entry group x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "repair buffers joined to the region they stand in: $joined"
+}
 
 load_stage $build_dir/4_scan.odb
 read_constraints func
@@ -152,17 +188,17 @@ report_slack_per_clock
 set setup_margin 25
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+join_repair_buffers
 detailed_placement -max_displacement $displacement
 stamp "setup repair"
 
-# Legalization gives back tens of ps after each repair, because it moves every cell that is not a member of a
-# decoder region out of it, repair buffers included (56 ps at 1 GHz after the release's one short round), so
-# short rounds follow until one gains less than 2 ps, four at most. Making those buffers members instead sent
-# the legalizer's region placement to the regions' edges and left their middles empty.
+# Legalizing the repaired cells can still give back some of a round's gain, so short rounds follow until one
+# gains less than 2 ps, four at most
 estimate_parasitics -placement
 set previous [worst_slack -max]
 for {set round 1} {$round <= 4} {incr round} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 5
+  join_repair_buffers
   detailed_placement -max_displacement $displacement
   estimate_parasitics -placement
   set slack [worst_slack -max]

@@ -3,6 +3,11 @@
 # Gate mapping target: the release's 650 ps at 1111 ps, scaled to the 1000 ps period
 set abc_delay 585
 
+# Decoder regions sized at a lower density than the release's 0.45, so that setup repair's buffers can join the
+# region they stand in. At 0.45 the processing elements' region (8,081 member cells in 63 x 40 um) tipped the
+# legalizer into packing its cells against the region's edges once they joined.
+set region_density 0.38
+
 # Outline of release 1.1, which the grade keeps. Sized from its own cell area, the core would follow the
 # grade's netlist.
 set core_size {267.84 132.84}
