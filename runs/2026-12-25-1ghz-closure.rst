@@ -2,11 +2,12 @@ Closing the 1 GHz grade: first attempts
 =======================================
 
 The grade's flow (flow/1ghz.mk) was taken from a fresh synthesis of release 1.2's RTL to global routing three
-times, each with a different change justified by the run before it. None meets 1.000 ns yet. This record gives
+times, each with a different change justified by the run before it, and a fourth time to placement. None meets
+1.000 ns at global routing yet. This record gives
 the paths, the cause found each time, the fix tried and the figures. Every slack rests on the SRAMs' typical
 views and is an estimate. Up to placement the clocks are ideal; from the clock tree on they are propagated.
 
-The synthesis is the same for all three: ``make 1ghz-synth`` (585 ps mapping target) gives 57,672 cells and
+The synthesis is the same for all of them: ``make 1ghz-synth`` (585 ps mapping target) gives 57,672 cells and
 16,474 um2 with the macros, 9,580 of them flip-flops (register file 10,517 cells, processing elements 5,023,
 leaf 3,058, sort 1,894).
 
@@ -106,26 +107,43 @@ placement (scratch copies of flow/1ghz/place.tcl in build/1ghz/dev3 and dev4).
 
 So the legalizer's region placement changes over to packing against the edges once a region takes in enough
 new members: 40 joined cells left the picture as it was, 948 did not, and the processing elements' region
-(8,081 member cells in 63 x 40 um) is the first to tip. A larger processing region in the grade's floorplan,
-with setup repair's buffers joining their region, is the next placement to try. Attempt 2's picture is
+(8,081 member cells in 63 x 40 um) is the first to tip. Attempt 2's picture is
 runs/2026-12-25-1ghz-joined-regions.png, attempt 3's runs/2026-12-25-1ghz-placement.png.
+
+Attempt 4, placed so far: larger regions, with setup repair's buffers joining them
+----------------------------------------------------------------------------------
+
+The grade's floorplan now sizes the decoder regions at 0.38 density (flow/1ghz/settings.tcl; the release uses
+0.45), which widens the decoder column by 5.5 um to the west and raises the processing elements' region from
+40 to 44 um, and the placement stage joins setup repair's buffers to the region they stand in, as in the second
+trial (cc1a88e). On the grade's synthesis, 8 threads, through placement (build/1ghz/dev5, scratch copies of
+those two files):
+
+* placement reads +1.1 ps and 0 TNS at SS with ideal clocks, 59,867 cells, 8,793.6 um2 of cells, 49.7%, SLVT
+  3.9% (2,337); the register file's loops read +26.1 ps (through the leaf) and +26.2 ps (through the
+  processing elements);
+* setup repair's legalizations moved cells at most 14.2, 3.0 and 0 um (143, 1 and 0 buffers joined), and the
+  repair rounds stopped after two with nothing left to gain;
+* the picture shows every region filled from its middle (runs/2026-12-25-1ghz-placement-regions.png), and the
+  floorplan check passes 9 of 9 (regions abut, no member outside its region).
+
+Its clock tree and global route have not run yet.
 
 What limits the grade
 ---------------------
 
-Every attempt fails on the same loop: the register file's select registers, the read crossbar, the leaf logic
-and the write of the lower stages, in one cycle. Before repair its data path takes about 1,060 ps at SS; the
+Every attempt that reached global routing fails on the same loop: the register file's select registers, the
+read crossbar, the leaf logic and the write of the lower stages, in one cycle. Before repair its data path takes about 1,060 ps at SS; the
 clock tree's skew is not the cause (at zero skew it reads about -164 ps before repair, and the released tree
 helped it by 17 ps). After repair almost every cell on the worst path is SLVT, so threshold swaps are spent
 there, and what is left is wire: the selects fan out over the register file's 43 x 93 um region, and the
-repair buffers that should shorten those wires are legalized out of it.
+repair buffers that should shorten those wires were legalized out of it, which attempt 4 addresses.
 
 Not done or not checked
 -----------------------
 
 * No attempt was routed in detail, since none came near timing at global route.
-* The repair buffers' displacement out of the regions has no fix in the grade's stage yet (see the two trials
-  above).
+* Attempt 4 has not been taken past placement.
 * Global-route repair does not converge at 1 GHz: in both attempts that reached it, its rounds cut TNS but left
   the worst path as bad as before repair once the repaired nets were routed again.
 * The RTL lever of the plan (one more cycle in the survivor loop, which takes 7 of its 8) was not started: the

@@ -61,6 +61,7 @@ run                             stage reached   LIST_SIZE  cells     WNS clk    
 2026-12-25-1ghz-closure         placement       4          59,674    -41.6 ps   +284.6 ps    -0.96 ns  not run   --        --      49.6%
 2026-12-25-1ghz-closure         clock tree      4          63,240    -19.0 ps   +64.3 ps     -0.07 ns  +4.5 ps   --        --      51.0%
 2026-12-25-1ghz-closure         global route    4          66,326    -156.3 ps  +88.6 ps     -15.7 ns  +9.6 ps   0         --      52.0%
+2026-12-25-1ghz-closure         placement       4          59,867    +1.1 ps    +244.4 ps    0 ns      not run   --        --      49.7%
 ==============================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
 
 The sign-off runs' DRC figures count the deck's markers beyond a stock block's; the router left 24,684 in the
@@ -72,6 +73,6 @@ The ECO apply stage's overflow was not measured (n/m): its incremental global ro
 and printed no overflow figure. The cell counts of the synthesis runs are per module before flattening, and the placement's
 counts exclude taps and macros. The 1 GHz timing row is release 1.2's final database timed with the 1 GHz grade's
 constraints (``clk`` 1.000 ns, ``cfg_clk`` 2.000 ns), with nothing built.
-The 1 GHz closure rows are the grade's three attempts in order, at 1.000 ns: the release's stages, then the
-fitted wire RC with repair buffers joined to the decoder regions (stopped in global routing), then the grade's
-placement and clock-tree stages. From the second attempt on, the estimates use the fitted wire RC.
+The 1 GHz closure rows are the grade's attempts in order, at 1.000 ns: the release's stages, then the fitted
+wire RC with repair buffers joined to the decoder regions (stopped in global routing), then the grade's
+placement and clock-tree stages, then larger decoder regions with setup repair's buffers joined (placement only). From the second attempt on, the estimates use the fitted wire RC.

@@ -26,14 +26,14 @@ in model/.
 ## Release 1.3: the 1 GHz grade
 
 The grade runs `clk` at 1.000 ns and `cfg_clk` at 2.000 ns, so one instance sustains 26 candidates per 250 us slot
-where release 1.2 sustains 23. It keeps release 1.2's function, ports, pins, pin order, outline and macros and
-the same budgets in cycles (the specification, 1 GHz grade). It is synthesized afresh from release 1.2's RTL and
-built by its own flow in build/1ghz (flow/1ghz.mk). The released stage scripts run unchanged for the grade
-through flow/1ghz/stage.tcl, which lays the grade's settings (flow/1ghz/settings.tcl: constraints/func_1ghz.sdc,
-the mapping target, release 1.1's core, the fitted wire RC) over flow/util.tcl; a stage that works differently
-has its own script in flow/1ghz/ (placement, clock tree, scan stitch, views). Its sign-off configuration is
-signoff/pscch_dec_1ghz.toml, with the locked limits and a frozen table that keeps ports, pins, pin order and
-outline against release 1.1's final database.
+where release 1.2 sustains 23. It keeps release 1.2's function, ports, pins, pin order, outline and macros and the
+same budgets in cycles (the specification, 1 GHz grade). It is synthesized afresh from release 1.2's RTL and built
+by its own flow in build/1ghz (flow/1ghz.mk). The released stage scripts run unchanged for the grade through
+flow/1ghz/stage.tcl, which lays the grade's settings (flow/1ghz/settings.tcl: constraints/func_1ghz.sdc, the
+mapping target, release 1.1's core, the decoder regions' density, the fitted wire RC) over flow/util.tcl; a stage
+that works differently has its own script in flow/1ghz/ (placement, clock tree, scan stitch, views). Its sign-off
+configuration is signoff/pscch_dec_1ghz.toml, with the locked limits and a frozen table that keeps ports, pins, pin
+order and outline against release 1.1's final database.
 
 Releases 1.1 and 1.2 are held as they were: every released stage runs at the thread count of its release build
 whatever NUM_THREADS says (14, and 12 for the ECO's apply and route stages), flow/release_stamps.txt keeps every
@@ -47,10 +47,10 @@ and CI recomputes the stamps from the committed files (`make check-release-stamp
 | setup at SS | WNS >= 0 | at global route: -113.3 ps, 287 endpoints with the platform's wire RC (attempt 1, a fresh session; the stage read -81.9 ps); -156.3 ps, -15.7 ns TNS with the fitted RC (attempt 3) | runs/2026-12-25-1ghz-closure.rst | +3.3 ps, routed and extracted |
 | release 1.2's database at 1 GHz | | -107.7 ps, -58.3 ns TNS, 1,153 endpoints (704 in the register file) | `make grade-gap`, runs/2026-12-25-1ghz-gap.rst | |
 | hold at SS and FF | WNS >= 0 | +9.6 ps at global route | attempt 3 | +3.1 ps SS, +2.5 ps FF |
-| register file read through PE to write | positive slack | -41.6 ps at placement (ideal clocks); the worst path of every stage | attempt 3 | +3.3 ps |
+| register file read through PE to write | positive slack | +26.2 ps at placement with ideal clocks (attempt 4); the worst path of every stage after placement in attempts 1 to 3 | runs/2026-12-25-1ghz-closure.rst | +3.3 ps |
 | cycles | 3,200 a pass, 9,600 a candidate, 8 per information bit | 2,919, 8,419, 7 (the bench at 1 ns) | `signoff run --only lock,design,bench` on the grade's configuration, e2fc248 | the same |
 | bench, coverage, mutants | pass | pass: 16 of 16 bench items, coverage and mutants pass; gatesim passes on the synthesized netlist | whole sign-off run on the tree of ee9f1c2: 6 passed, 25 failed for lack of a routed database | pass |
-| SLVT | at most 28% of cells | 4.2% after placement | attempt 3 | 1.7% |
+| SLVT | at most 28% of cells | 3.9% after placement (attempt 4), 4.2% (attempt 3) | runs/2026-12-25-1ghz-closure.rst | 1.7% |
 | utilization | 52% plus or minus 3% | 52.0% at global route (66,326 cells, 9,609.7 um2 of cells) | attempt 3, `make 1ghz-area` | 51.5% |
 | `clk` insertion and skew, all registers | reported | 344.0 ps mean, 309.0 to 381.5 ps at SS (202.1 ps, 180.3 to 225.0 ps at FF) after the clock tree, placement estimates | attempt 3 | 344.6 ps, 113.4 ps skew at SS, routed |
 | static IR drop | 3% per rail (4.5 and 3.4 mW per macro) | not measured: no routed database | | 1.45%, 1.33% (4 and 3 mW) |
@@ -61,9 +61,10 @@ Slack figures rest on the SRAMs' typical views and are estimates. The grade's fl
 routing this far. Every one fails on the same loop: the register file's select registers, the read crossbar, the
 leaf logic and the write of the lower stages in one cycle, about 1,060 ps of data at SS before repair, where the
 clock tree's skew is not the cause. After repair nearly every cell on it is SLVT; what is left is wire, and the
-repair buffers that should shorten it are legalized out of the register file's region. The plan's last lever, one
-more cycle in the survivor loop (7 of 8 are used), has not been started. The grade's latest placement is
-runs/2026-12-25-1ghz-placement.png.
+repair buffers that should shorten it were legalized out of the register file's region. The fourth attempt sizes
+the decoder regions at a lower density and lets setup repair's buffers join them, which took placement from -41.6
+ps to +1.1 ps with ideal clocks (runs/2026-12-25-1ghz-placement-regions.png); its clock tree and global route have
+not run yet. The plan's last lever, one more cycle in the survivor loop (7 of 8 are used), has not been started.
 
 ## Release
 
@@ -173,20 +174,20 @@ nothing reads.
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's
-self-test, checks that the committed case sets are reproduced by their generator, runs
-`signoff run signoff/pscch_dec.toml --only lock,design,bench,coverage,mutants` and the same on the ECO's
-configuration (after `make eco-sources` and the patched model's self-test), takes the flow through placement
-(`make ci-flow`), runs `signoff run --early` on the placed database, and holds the placed design to the
-floorplan targets (`make check-floorplan`). It also recomputes every released stage's content stamp from the
-committed files and holds it to flow/release_stamps.txt (`make check-release-stamps`). It takes the 1 GHz grade the same way: its synthesis, floorplan, power
-grid and scan flops beside the release's own, its placement after the function runs (`make 1ghz-ci-flow`), then
-`signoff run signoff/pscch_dec_1ghz.toml --early` on its placed database and `make 1ghz-check-floorplan`. It
-ends with a line `ci: N passed, N failed`. The function runs of both configurations go one after
-the other beside the flow, each share of the cores held by affinity. A rehearsal of `.ci/run` on 0c26f72 from a
-clean clone with an empty HOME and environment passed 12 of 12 steps in 1,244 s: the release's flow to placement
-773 s, the two function runs 154 s and 170 s, then the grade's placement 888 s on their share (its synthesis to
-scan flops, 128 s, ran beside the release's flow). The rehearsal of 516e8ba, before the grade, took 917 s.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-test,
+checks that the committed case sets are reproduced by their generator, runs `signoff run signoff/pscch_dec.toml
+--only lock,design,bench,coverage,mutants` and the same on the ECO's configuration (after `make eco-sources` and
+the patched model's self-test), takes the flow through placement (`make ci-flow`), runs `signoff run --early` on
+the placed database, and holds the placed design to the floorplan targets (`make check-floorplan`). It also
+recomputes every released stage's content stamp from the committed files and holds it to flow/release_stamps.txt
+(`make check-release-stamps`). It takes the 1 GHz grade the same way: its synthesis, floorplan, power grid and scan
+flops beside the release's own, its placement after the function runs (`make 1ghz-ci-flow`), then `signoff run
+signoff/pscch_dec_1ghz.toml --early` on its placed database and `make 1ghz-check-floorplan`. It ends with a line
+`ci: N passed, N failed`. The function runs of both configurations go one after the other beside the flow, each
+share of the cores held by affinity. A rehearsal of `.ci/run` on 0c26f72 from a clean clone with an empty HOME and
+environment passed 12 of 12 steps in 1,244 s: the release's flow to placement 773 s, the two function runs 154 s
+and 170 s, then the grade's placement 888 s on their share (its synthesis to scan flops, 128 s, ran beside the
+release's flow). The rehearsal of 516e8ba, before the grade, took 917 s.
 
 `make signoff` builds everything from a clean checkout: synthesis, floorplan, power grid, scan flops, placement
 (with the scan-enable buffer tree), scan stitching, clock trees, global and detailed routing, the routing ECO
@@ -202,22 +203,22 @@ apply and route stages, extraction, timing ECO, final stage and views in build/e
 `signoff run signoff/pscch_dec_eco.toml` and the same project checks on the ECO's database, netlist and chains
 in build/eco/checks. A whole run from an empty build folder takes over six hours at 14 threads.
 
-Single stages: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `stitch`, `cts`, `global-route`, `route`,
-`fix`, `eco`, `final`, `views`, and `make image` or `make final-image` for the pictures; for the ECO,
-`make eco-sources`, `eco-synth`, `eco-diff`, `eco-apply`, `eco-route`, `eco-final`, `eco-views`, `eco-image` and
-`eco-project-checks`, with `make eco-diff-check` for the comparison's own checks and `make eco-frozen` to write
-the ECO configuration's frozen table again. The 1 GHz grade (flow/1ghz.mk) builds in build/1ghz/flow with
-`make 1ghz-synth`, `1ghz-floorplan`, `1ghz-pdn`, `1ghz-scan`, `1ghz-place`, `1ghz-stitch`, `1ghz-cts`,
-`1ghz-global-route`, `1ghz-route`, `1ghz-fix`, `1ghz-eco` and `1ghz-final`, and `make 1ghz-area` reports the cells,
-cell area and utilization of every stage built. It synthesizes release 1.2's patched RTL afresh and runs the
-released stage scripts unchanged through flow/1ghz/stage.tcl, which lays the grade's settings
-(flow/1ghz/settings.tcl: its constraints, mapping target and fixed core) over flow/util.tcl. A stage that works
-differently for the grade has its own script under flow/1ghz/: placement (a setup margin and repair rounds after
-legalization), the clock tree (larger register leaves, the SRAM taps behind buffer chains), the stitch stage,
-which puts the scan pins back where release 1.1 has them, and the views. Each stage depends on a stamp (build/flow/stamps/,
-build/eco/flow/stamps/, build/1ghz/flow/stamps/) of the MD5 sums of its input files and the settings that it reads, so a stage runs again
-only when the content of its inputs changes, not their dates. Everything is built under build/, which may be
-a link to a cache folder.
+Single stages: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `stitch`, `cts`, `global-route`, `route`, `fix`,
+`eco`, `final`, `views`, and `make image` or `make final-image` for the pictures; for the ECO, `make eco-sources`,
+`eco-synth`, `eco-diff`, `eco-apply`, `eco-route`, `eco-final`, `eco-views`, `eco-image` and `eco-project-checks`,
+with `make eco-diff-check` for the comparison's own checks and `make eco-frozen` to write the ECO configuration's
+frozen table again. The 1 GHz grade (flow/1ghz.mk) builds in build/1ghz/flow with `make 1ghz-synth`,
+`1ghz-floorplan`, `1ghz-pdn`, `1ghz-scan`, `1ghz-place`, `1ghz-stitch`, `1ghz-cts`, `1ghz-global-route`,
+`1ghz-route`, `1ghz-fix`, `1ghz-eco` and `1ghz-final`, and `make 1ghz-area` reports the cells, cell area and
+utilization of every stage built. It synthesizes release 1.2's patched RTL afresh and runs the released stage
+scripts unchanged through flow/1ghz/stage.tcl, which lays the grade's settings (flow/1ghz/settings.tcl: its
+constraints, mapping target and fixed core) over flow/util.tcl. A stage that works differently for the grade has
+its own script under flow/1ghz/: placement (a setup margin, setup repair's buffers joining the decoder regions, and
+repair rounds after legalization), the clock tree (larger register leaves, the SRAM taps behind buffer chains), the
+stitch stage, which puts the scan pins back where release 1.1 has them, and the views. Each stage depends on a
+stamp (build/flow/stamps/, build/eco/flow/stamps/, build/1ghz/flow/stamps/) of the MD5 sums of its input files and
+the settings that it reads, so a stage runs again only when the content of its inputs changes, not their dates.
+Everything is built under build/, which may be a link to a cache folder.
 
 The grade's hand-off views come from `make 1ghz-views`, into build/1ghz/flow/views/. flow/1ghz/views.tcl runs
 the released views script with the grade's functional constraints, and the views are read back as release 1.2's
@@ -233,9 +234,9 @@ the digests of their release runs.
 ## Hand-off views
 
 Release 1.2's views come from the ECO's final database: `make eco-views` writes them into build/eco/flow/views/.
-`make views` still builds release 1.1's into build/flow/views/. Both read the views back; a view that fails to load or disagrees
-with the final database fails the target. `make check-views-bad` shows the read-back failing on three broken
-views.
+`make views` still builds release 1.1's into build/flow/views/. Both read the views back; a view that fails to load
+or disagrees with the final database fails the target. `make check-views-bad` shows the read-back failing on three
+broken views.
 
 | view | file |
 |---|---|
