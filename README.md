@@ -184,9 +184,9 @@ recomputes every released stage's content stamp from the committed files and hol
 flops beside the release's own, its placement after the function runs (`make 1ghz-ci-flow`), then `signoff run
 signoff/pscch_dec_1ghz.toml --early` on its placed database and `make 1ghz-check-floorplan`. It ends with a line
 `ci: N passed, N failed`. The function runs of both configurations go one after the other beside the flow, each
-share of the cores held by affinity. A rehearsal of `.ci/run` on 0c26f72 from a clean clone with an empty HOME and
-environment passed 12 of 12 steps in 1,244 s: the release's flow to placement 773 s, the two function runs 154 s
-and 170 s, then the grade's placement 888 s on their share (its synthesis to scan flops, 128 s, ran beside the
+share of the cores held by affinity. A rehearsal of `.ci/run` on cc1a88e from a clean clone with an empty HOME and
+environment passed 12 of 12 steps in 1,204 s: the release's flow to placement 770 s, the two function runs 161 s
+and 167 s, then the grade's placement 843 s on their share (its synthesis to scan flops, 135 s, ran beside the
 release's flow). The rehearsal of 516e8ba, before the grade, took 917 s.
 
 `make signoff` builds everything from a clean checkout: synthesis, floorplan, power grid, scan flops, placement
