@@ -299,26 +299,10 @@ GRADE_CHECK_ARGS = CHECK_FLOW=$(GRADE_CHECK_FLOW) CHECKS_BUILD=$(GRADE_CHECKS) \
 1ghz-project-checks: 1ghz-views $(GRADE_FLOW)/6_stitch.chains.tsv
 	@$(MAKE) --no-print-directory 1ghz-project-checks-run
 
-# Every check line counts. A target that fails without a FAIL line, or prints no check at all, counts as one
-# failure.
+# Counted as the release's project-checks counts them, with the grade's own timing checks
 1ghz-project-checks-run:
-	@mkdir -p $(GRADE_CHECKS); \
-	passed=0; \
-	failed=0; \
-	for target in scan-sim reset-sim survivor-loop 1ghz-check-final 1ghz-check-clocks; do \
-	  echo "=== $$target"; \
-	  $(MAKE) --no-print-directory $$target $(GRADE_CHECK_ARGS) 2>&1 | tee $(GRADE_CHECKS)/$$target.log; \
-	  status=$${PIPESTATUS[0]}; \
-	  target_passed=$$(grep -c '^check [a-z_]*: PASS' $(GRADE_CHECKS)/$$target.log); \
-	  target_failed=$$(grep -c '^check [a-z_]*: FAIL' $(GRADE_CHECKS)/$$target.log); \
-	  if [ $$target_failed -eq 0 ] && { [ $$status -ne 0 ] || [ $$target_passed -eq 0 ]; }; then \
-	    target_failed=1; \
-	  fi; \
-	  passed=$$((passed + target_passed)); \
-	  failed=$$((failed + target_failed)); \
-	done; \
-	echo "project checks of the 1 GHz grade: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@$(MAKE) --no-print-directory project-checks $(GRADE_CHECK_ARGS) \
+		CHECK_TARGETS="scan-sim reset-sim survivor-loop 1ghz-check-final 1ghz-check-clocks"
 
 # The sign-off command on the grade's configuration, then its project checks; both run to the end
 1ghz-signoff: 1ghz-views eco-sources

@@ -36,12 +36,13 @@ check-clocks: $(CHECK_FLOW)/9_final.odb
 	exit $$status
 
 # Every check line counts. A target that fails without a FAIL line, or prints no check at all, counts as one
-# failure.
+# failure. CHECK_TARGETS names the targets (the 1 GHz grade runs its own timing checks in place of the last two).
+CHECK_TARGETS ?= scan-sim reset-sim survivor-loop check-final check-clocks
 project-checks:
 	@mkdir -p $(CHECKS_BUILD); \
 	passed=0; \
 	failed=0; \
-	for target in scan-sim reset-sim survivor-loop check-final check-clocks; do \
+	for target in $(CHECK_TARGETS); do \
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory $$target 2>&1 | tee $(CHECKS_BUILD)/$$target.log; \
 	  status=$${PIPESTATUS[0]}; \
