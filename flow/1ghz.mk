@@ -24,9 +24,15 @@ $(GRADE_STAMPS)/%.md5: FORCE
 	{ md5sum $(filter-out FORCE,$^); echo "settings: $(strip $(GRADE_SETTINGS_$*))"; } > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp 1ghz $*: inputs changed"; fi
 
-# grade_stage(stage name, log name, extra environment)
+# Every OpenROAD stage of the grade runs on a thread count fixed here, whatever NUM_THREADS says, since detailed
+# placement and routing give another result on another count: GRADE_THREADS up to global routing,
+# GRADE_ROUTE_THREADS for the stages that route in detail, which run alone on the machine.
+GRADE_THREADS := 8
+GRADE_ROUTE_THREADS := 14
+
+# grade_stage(stage name, log name, extra environment, thread count if not GRADE_THREADS)
 grade_stage = mkdir -p $(GRADE_FLOW)/logs && \
-  (env NUM_THREADS=$(NUM_THREADS) FLOW_BUILD=$(GRADE_FLOW) STAGE_SCRIPT=$(call grade_script,$(1)) $(3) \
+  (env NUM_THREADS=$(or $(4),$(GRADE_THREADS)) FLOW_BUILD=$(GRADE_FLOW) STAGE_SCRIPT=$(call grade_script,$(1)) $(3) \
   openroad -no_init -no_splash -exit flow/1ghz/stage.tcl) > $(GRADE_FLOW)/logs/$(2).log 2>&1 || \
   (tail -30 $(GRADE_FLOW)/logs/$(2).log; exit 1)
 
@@ -89,9 +95,10 @@ $(GRADE_FLOW)/8_grt.odb: $(GRADE_STAMPS)/8_grt.md5
 	$(call grade_stage,route,8_grt,ROUTE_STAGE=global)
 
 GRADE_SETTINGS_8_route = ROUTE_LAST_ROUND=$(ROUTE_LAST_ROUND)
+GRADE_ROUTE_ROUND = $(if $(ROUTE_LAST_ROUND),ROUTE_LAST_ROUND=$(ROUTE_LAST_ROUND))
 $(GRADE_STAMPS)/8_route.md5: $(GRADE_FLOW)/8_grt.odb $(call grade_script,route) $(GRADE_ESTIMATE)
 $(GRADE_FLOW)/8_route.odb: $(GRADE_STAMPS)/8_route.md5
-	$(call grade_stage,route,8_route,ROUTE_STAGE=detail $(if $(ROUTE_LAST_ROUND),ROUTE_LAST_ROUND=$(ROUTE_LAST_ROUND)))
+	$(call grade_stage,route,8_route,ROUTE_STAGE=detail $(GRADE_ROUTE_ROUND),$(GRADE_ROUTE_THREADS))
 
 $(GRADE_STAMPS)/8_route_extract.md5: $(GRADE_FLOW)/8_route.odb $(call grade_script,extract) flow/eco_util.tcl \
   $(GRADE_ESTIMATE)
@@ -102,7 +109,7 @@ GRADE_SETTINGS_8_fix = FIX_LAST_ROUND=$(FIX_LAST_ROUND)
 $(GRADE_STAMPS)/8_fix.md5: $(GRADE_FLOW)/8_route.odb $(GRADE_FLOW)/8_route.spef $(call grade_script,fix) \
   flow/eco_util.tcl $(GRADE_ESTIMATE)
 $(GRADE_FLOW)/8_fix.odb: $(GRADE_STAMPS)/8_fix.md5
-	$(call grade_stage,fix,8_fix,FIX_LAST_ROUND=$(FIX_LAST_ROUND))
+	$(call grade_stage,fix,8_fix,FIX_LAST_ROUND=$(FIX_LAST_ROUND),$(GRADE_ROUTE_THREADS))
 
 $(GRADE_STAMPS)/8_fix_extract.md5: $(GRADE_FLOW)/8_fix.odb $(call grade_script,extract) flow/eco_util.tcl \
   $(GRADE_ESTIMATE)

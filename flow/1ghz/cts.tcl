@@ -38,6 +38,30 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $srams] SRAM clock pins taken off the tree builder"
 
+# Early registers: the lower read crossbar's source selects of the register file. Synthesis merges the eight
+# paths' copies into five flip-flops, which start most of the grade's failing paths (at global route in the
+# third attempt, 272 of 397 endpoints: low_source to the stage registers, -156.4 ps) while their own inputs
+# have over 580 ps to spare; placed on a leaf of the tree they were clocked 80 ps after the registers that
+# they feed. They leave the tree builder too and return on a tap of their own, early_lead ahead of the
+# register mean at SS.
+set early_patterns {u_scl.u_regfile.low_source*}
+set early_lead 120.0
+set early_regs {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach pattern $early_patterns {
+    if {[string match $pattern $name] && [$inst findITerm CLK] ne "NULL"} {
+      lappend early_regs $inst
+      [$inst findITerm CLK] disconnect
+      break
+    }
+  }
+}
+if {![llength $early_regs]} {
+  error "no register matches the early patterns $early_patterns"
+}
+puts "[llength $early_regs] early register clock pins taken off the tree builder"
+
 # Trees, with the clock wires estimated on M5. The clock slew must stay under 60 ps at TT, about 69 ps at
 # SS. Leaf nets that spread over many clock gates still came out near 120 ps, so clock wires over 60 um
 # are buffered after the tree; 40 um added a third more buffers and 60 ps of spread.
@@ -92,7 +116,7 @@ proc tree_outputs {net} {
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [regexp {^sram_(clock|tap)_} [$inst getName]]} continue
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [regexp {^(sram|early)_(clock|tap)_} [$inst getName]]} continue
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL" && ![dict exists $found $out]} {
         dict set found $out 1
@@ -406,6 +430,129 @@ foreach entry $srams {
   }
   puts [format "SRAM clock against the register mean: %s, tap %s %.0f um away" $line [$net getName] $microns]
 }
+
+# The early registers' tap: one leaf buffer amid them, and a chain of BUFx8 every 60 um from the tree net whose
+# SS arrival brings the registers nearest early_lead ahead of the register mean, measured and moved as for the
+# SRAMs. Their setup margin at SS is the lead taken from their inputs' 580 ps; hold into them only gains.
+proc early_arrival {corner} {
+  return [arrival [sta::find_pin [[lindex $::early_regs 0] getName]/CLK] $corner]
+}
+proc early_offset {corner} {
+  return [expr {[early_arrival $corner] - [dict get [mean_latency clk] $corner]}]
+}
+set sum_x 0
+set sum_y 0
+foreach inst $early_regs {
+  lassign [box_middle [$inst getBBox]] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set early_leaf [new_cell $leaf_master early_clock_regs [expr {$sum_x / [llength $early_regs]}] \
+  [expr {$sum_y / [llength $early_regs]}]]
+set early_net [odb::dbNet_create $block early_clock_regs]
+[$early_leaf findITerm Y] connect $early_net
+foreach inst $early_regs {
+  [$inst findITerm CLK] connect $early_net
+}
+connect_supplies
+legalize
+estimate_parasitics -placement
+
+proc early_distance {net} {
+  lassign [net_middle $net] x y
+  lassign [box_middle [[$::block findInst early_clock_regs] getBBox]] leaf_x leaf_y
+  return [ord::dbu_to_microns [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]
+}
+proc build_early_chain {net} {
+  set leaf [$::block findInst early_clock_regs]
+  lassign [net_middle $net] x y
+  lassign [box_middle [$leaf getBBox]] leaf_x leaf_y
+  set dx [expr {$leaf_x - $x}]
+  set dy [expr {$leaf_y - $y}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set hops [expr {max(0, int(ceil($length / double([ord::microns_to_dbu $::chain_hop]))) - 1)}]
+  set input $net
+  for {set i 0} {$i <= $hops} {incr i} {
+    set along [expr {$length * $i / double($hops + 1)}]
+    if {$along <= abs($dx)} {
+      set point [list [expr {int($x + ($dx < 0 ? -$along : $along))}] $y]
+    } else {
+      set point [list $leaf_x [expr {int($y + ($dy < 0 ? -1 : 1) * ($along - abs($dx)))}]]
+    }
+    set buffer [new_cell $::chain_master early_tap_regs_$i {*}$point]
+    [$buffer findITerm A] connect $input
+    set input [odb::dbNet_create $::block early_tap_regs_$i]
+    [$buffer findITerm Y] connect $input
+  }
+  [$leaf findITerm A] connect $input
+}
+proc remove_early_chain {} {
+  [[$::block findInst early_clock_regs] findITerm A] disconnect
+  foreach inst [$::block getInsts] {
+    if {[string match early_tap_regs_* [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+}
+
+# Candidates: every net of clk's tree, with its SS arrival and distance. A chain takes about 70 ps plus 0.6 ps
+# a micron at SS; once built, its measured delay is carried over to the candidates, scaled by distance.
+set early_taps {}
+foreach net [tree_outputs [[$block findBTerm clk] getNet]] {
+  lappend early_taps [list $net [net_arrival $net slow] [early_distance $net]]
+}
+proc choose_early_tap {chain microns tried} {
+  set wanted [expr {[dict get [mean_latency clk] slow] - $::early_lead}]
+  set choice ""
+  set best 1e9
+  foreach tap $::early_taps {
+    lassign $tap net time distance
+    if {[$net getName] in $tried} continue
+    set cost [expr {abs($time + $chain + 0.6 * ($distance - $microns) - $wanted) + 0.05 * abs($distance - $microns)}]
+    if {$cost < $best} {
+      set best $cost
+      set choice $tap
+    }
+  }
+  return $choice
+}
+set tap [choose_early_tap 70.0 0.0 {}]
+set early_tried [list [[lindex $tap 0] getName]]
+build_early_chain [lindex $tap 0]
+connect_supplies
+legalize
+estimate_parasitics -placement
+set best_early [list $tap [expr {abs([early_offset slow] + $early_lead)}]]
+for {set round 0} {$round < 5} {incr round} {
+  lassign $tap net time microns
+  set error [expr {abs([early_offset slow] + $early_lead)}]
+  if {$error < [lindex $best_early 1]} {
+    set best_early [list $tap $error]
+  }
+  if {$error < 5.0} break
+  set chain [expr {[early_arrival slow] - [net_arrival $net slow]}]
+  set next [choose_early_tap $chain $microns $early_tried]
+  if {$next eq ""} break
+  set tap $next
+  lappend early_tried [[lindex $tap 0] getName]
+  remove_early_chain
+  build_early_chain [lindex $tap 0]
+  connect_supplies
+  legalize
+  estimate_parasitics -placement
+}
+if {[lindex [lindex $best_early 0] 0] ne [lindex $tap 0]} {
+  set tap [lindex $best_early 0]
+  remove_early_chain
+  build_early_chain [lindex $tap 0]
+  connect_supplies
+  legalize
+  estimate_parasitics -placement
+}
+puts [format "early registers (%d) against the register mean: slow %+6.1f ps, fast %+6.1f ps, tap %s %.0f um away" \
+  [llength $early_regs] [early_offset slow] [early_offset fast] [[lindex $tap 0] getName] [lindex $tap 2]]
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
