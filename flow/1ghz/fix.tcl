@@ -1,0 +1,35 @@
+# Routing ECO of the 1 GHz grade: the release's stage (flow/fix.tcl) where the first route needs it, else the
+# routed database unchanged.
+#
+# The release's stage buffers the nets whose extracted sink slew is over its 290 ps target and then routes every
+# signal net again from the guides, which took about two hours on 14 threads. Where no sink of the extracted
+# first route is over that target at SS, there is nothing for it to buffer, so the routed database goes on as
+# 8_fix.odb byte for byte, and the timing ECO reads its extraction.
+
+source flow/util.tcl
+source flow/eco_util.tcl
+
+set slew_target 290.0
+load_stage $build_dir/8_route.odb
+set ::clock_tree_built 1
+read_constraints func
+set_estimate_rc
+set_routing
+rename_clashing_nets
+estimate_parasitics -placement
+read_spef $build_dir/8_route.spef
+sta::find_timing_cmd 1
+set_max_transition $slew_target [current_design]
+report_check_types -max_slew -violators
+set over [sta::max_slew_violation_count]
+puts [format "sink pins over %.0f ps on the extracted first route: %d" $slew_target $over]
+report_worst_slack -max
+report_worst_slack -min
+
+if {$over} {
+  puts "running the release's routing ECO (flow/fix.tcl) in a session of its own"
+  exec env STAGE_SCRIPT=flow/fix.tcl openroad -no_init -no_splash -exit flow/1ghz/stage.tcl >@ stdout 2>@ stderr
+} else {
+  file copy -force $build_dir/8_route.odb $build_dir/8_fix.odb
+  puts "wrote $build_dir/8_fix.odb, a copy of $build_dir/8_route.odb"
+}
