@@ -2,9 +2,11 @@
 # routed database unchanged.
 #
 # The release's stage buffers the nets whose extracted sink slew is over its 290 ps target and then routes every
-# signal net again from the guides, which took about two hours on 14 threads. Where no sink of the extracted
-# first route is over that target at SS, there is nothing for it to buffer, so the routed database goes on as
-# 8_fix.odb byte for byte, and the timing ECO reads its extraction.
+# signal net again from the guides, with up to FIX_LAST_ROUND rounds, which took about two hours on 14 threads.
+# A new session's router cannot take up the first route's markers where it left them, so that second route is
+# also what clears the markers that the first route's last round left. Where no sink of the extracted first
+# route is over the target at SS and the first route left no marker, there is nothing for it to do, so the
+# routed database goes on as 8_fix.odb byte for byte, and the timing ECO reads its extraction.
 
 source flow/util.tcl
 source flow/eco_util.tcl
@@ -26,7 +28,18 @@ puts [format "sink pins over %.0f ps on the extracted first route: %d" $slew_tar
 report_worst_slack -max
 report_worst_slack -min
 
-if {$over} {
+# Markers of the first route's report, each opened by a "violation type:" line
+set markers 0
+set file [open $build_dir/8_route_drc.rpt]
+while {[gets $file line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $file
+puts "router markers left by the first route: $markers"
+
+if {$over || $markers} {
   puts "running the release's routing ECO (flow/fix.tcl) in a session of its own"
   exec env STAGE_SCRIPT=flow/fix.tcl openroad -no_init -no_splash -exit flow/1ghz/stage.tcl >@ stdout 2>@ stderr
 } else {
