@@ -105,11 +105,11 @@ $(GRADE_STAMPS)/8_route_extract.md5: $(GRADE_FLOW)/8_route.odb $(call grade_scri
 $(GRADE_FLOW)/8_route.spef: $(GRADE_STAMPS)/8_route_extract.md5
 	$(call grade_stage,extract,8_route_extract,EXTRACT_STAGE=8_route)
 
-GRADE_SETTINGS_8_fix = FIX_LAST_ROUND=$(FIX_LAST_ROUND)
+GRADE_SETTINGS_8_fix = FIX_LAST_ROUND=$(FIX_LAST_ROUND) FIX_REROUTE=$(FIX_REROUTE)
 $(GRADE_STAMPS)/8_fix.md5: $(GRADE_FLOW)/8_route.odb $(GRADE_FLOW)/8_route.spef $(call grade_script,fix) flow/fix.tcl \
   flow/eco_util.tcl $(GRADE_ESTIMATE)
 $(GRADE_FLOW)/8_fix.odb: $(GRADE_STAMPS)/8_fix.md5
-	$(call grade_stage,fix,8_fix,FIX_LAST_ROUND=$(FIX_LAST_ROUND),$(GRADE_ROUTE_THREADS))
+	$(call grade_stage,fix,8_fix,FIX_LAST_ROUND=$(FIX_LAST_ROUND) FIX_REROUTE=$(FIX_REROUTE),$(GRADE_ROUTE_THREADS))
 
 $(GRADE_STAMPS)/8_fix_extract.md5: $(GRADE_FLOW)/8_fix.odb $(call grade_script,extract) flow/eco_util.tcl \
   $(GRADE_ESTIMATE)

@@ -7,6 +7,9 @@
 # also what clears the markers that the first route's last round left. Where no sink of the extracted first
 # route is over the target at SS and the first route left no marker, there is nothing for it to do, so the
 # routed database goes on as 8_fix.odb byte for byte, and the timing ECO reads its extraction.
+#
+# FIX_REROUTE=0 passes the first route on unchanged in any case, with its markers and slews reported, for a
+# sign-off run on the route as it is (as ECO_REPAIR=0 does for the timing ECO).
 
 source flow/util.tcl
 source flow/eco_util.tcl
@@ -39,10 +42,14 @@ while {[gets $file line] >= 0} {
 close $file
 puts "router markers left by the first route: $markers"
 
-if {$over || $markers} {
+set reroute [expr {![info exists ::env(FIX_REROUTE)] || $::env(FIX_REROUTE) ne "0"}]
+if {($over || $markers) && $reroute} {
   puts "running the release's routing ECO (flow/fix.tcl) in a session of its own"
   exec env STAGE_SCRIPT=flow/fix.tcl openroad -no_init -no_splash -exit flow/1ghz/stage.tcl >@ stdout 2>@ stderr
 } else {
+  if {$over || $markers} {
+    puts "FIX_REROUTE=0: the first route passes unchanged with $markers markers and $over pins over $slew_target ps"
+  }
   file copy -force $build_dir/8_route.odb $build_dir/8_fix.odb
   puts "wrote $build_dir/8_fix.odb, a copy of $build_dir/8_route.odb"
 }
