@@ -1,11 +1,12 @@
-Closing the 1 GHz grade: first attempts
-=======================================
+Closing the 1 GHz grade: four attempts
+======================================
 
 The grade's flow (flow/1ghz.mk) was taken from a fresh synthesis of release 1.2's RTL to global routing three
-times, each with a different change justified by the run before it, and a fourth time to placement. None meets
-1.000 ns at global routing yet. This record gives
-the paths, the cause found each time, the fix tried and the figures. Every slack rests on the SRAMs' typical
-views and is an estimate. Up to placement the clocks are ideal; from the clock tree on they are propagated.
+times, each with a different change justified by the run before it, and a fourth time through detailed routing,
+the timing ECO and a sign-off run. The first three miss 1.000 ns at global routing. The fourth meets setup after
+routing and the timing ECO, but its route is not clean. This record gives the paths, the cause found each time,
+the fix tried and the figures. Every slack rests on the SRAMs' typical views and is an estimate. Up to placement
+the clocks are ideal; from the clock tree on they are propagated.
 
 The synthesis is the same for all of them: ``make 1ghz-synth`` (585 ps mapping target) gives 57,672 cells and
 16,474 um2 with the macros, 9,580 of them flip-flops (register file 10,517 cells, processing elements 5,023,
@@ -110,14 +111,14 @@ new members: 40 joined cells left the picture as it was, 948 did not, and the pr
 (8,081 member cells in 63 x 40 um) is the first to tip. Attempt 2's picture is
 runs/2026-12-25-1ghz-joined-regions.png, attempt 3's runs/2026-12-25-1ghz-placement.png.
 
-Attempt 4, placed so far: larger regions, with setup repair's buffers joining them
-----------------------------------------------------------------------------------
+Attempt 4: larger regions, an early clock for the lower read selects, a resistance-aware global route
+-----------------------------------------------------------------------------------------------------
 
-The grade's floorplan now sizes the decoder regions at 0.38 density (flow/1ghz/settings.tcl; the release uses
-0.45), which widens the decoder column by 5.5 um to the west and raises the processing elements' region from
-40 to 44 um, and the placement stage joins setup repair's buffers to the region they stand in, as in the second
-trial (cc1a88e). On the grade's synthesis, 8 threads, through placement (build/1ghz/dev5, scratch copies of
-those two files):
+Placement. The grade's floorplan now sizes the decoder regions at 0.38 density (flow/1ghz/settings.tcl; the
+release uses 0.45), which widens the decoder column by 5.5 um to the west and raises the processing elements'
+region from 40 to 44 um, and the placement stage joins setup repair's buffers to the region they stand in, as in
+the second trial (cc1a88e). ``make 1ghz-global-route`` on eae1f6f and 6385f08 (8 threads) rebuilt the same
+placement as the scratch run in build/1ghz/dev5, byte for byte in its figures:
 
 * placement reads +1.1 ps and 0 TNS at SS with ideal clocks, 59,867 cells, 8,793.6 um2 of cells, 49.7%, SLVT
   3.9% (2,337); the register file's loops read +26.1 ps (through the leaf) and +26.2 ps (through the
@@ -127,25 +128,118 @@ those two files):
 * the picture shows every region filled from its middle (runs/2026-12-25-1ghz-placement-regions.png), and the
   floorplan check passes 9 of 9 (regions abut, no member outside its region).
 
-Its clock tree and global route have not run yet.
+Clock tree. On attempt 3's global-route database, 272 of the 397 failing endpoints started at the five
+``u_scl.u_regfile.low_source`` flip-flops, the lower read crossbar's source selects (the RTL keeps one copy a
+path, and synthesis merges the eight equal copies). They were clocked at 432 ps while the stage registers that
+they feed were clocked at 352 ps, so the worst path (-156.4 ps, ``low_source[3]`` to
+``g_stage8[0].value[29]``) lost 80 ps to skew, and their own inputs had 587 ps to spare. The grade's clock-tree
+stage (flow/1ghz/cts.tcl) now takes their clock pins off the tree builder and hangs them on a leaf buffer of
+their own, fed by a chain of BUFx8 from the tree net whose arrival brings them 120 ps ahead of the register mean
+at SS, measured and moved as the SRAM taps are. On attempt 3's placement (build/1ghz/dev6, 6 threads) this took
+the clock-tree stage from -19.0 to -0.2 ps at SS, hold +4.5 ps.
+
+In attempt 4 the early registers came out 118.9 ps ahead of the mean at SS (71.7 ps at FF), and the clock-tree
+stage read -0.7 ps and -1.07 ps TNS at SS, hold +4.8 ps, with ``clk`` at 348.2 ps mean, 230.2 to 420.8 ps at
+SS (201.1 ps, 129.7 to 246.7 ps at FF; the low ends are the early registers), 1,456 clock buffers and 2,114 hold
+buffers, 63,576 cells, 9,308.1 um2, 51.1%.
+
+Global route, first with the release's stage. It read -205.1 ps and -64.2 ns TNS before repair, no overflow,
+and -120.9 and -83.3 ps after its two repair rounds (hold +12.5 ps). A probe on attempt 3's placement with the
+early tap (build/1ghz/dev6) found the cause: at -225.6 ps before repair, the worst paths went through
+high-fanout select and crossbar nets whose drivers stood 30 to 40 um east of their loads, routed on M2 and M3
+(56 and 39 ohm/um in the fitted RC). One such net (``place8387``, 39 pins) took 185 ps of wire delay to its
+farthest load where the placement estimate read 28 ps; ``wire9062`` (60 pins, the ``xbar_select`` broadcast
+to the processing elements) 130 ps where it read 40.
+
+* With ``global_route -resistance_aware`` the same database read -42.0 ps and -2.26 ns TNS before repair, with
+  no overflow (-38.9 ps with 20% critical nets as well). The grade's global-route stage (flow/1ghz/route.tcl)
+  gives every call the flag.
+* The release's repair rounds, on the resistance-aware route of attempt 4 (-52.5 ps, -6.02 ns), ended at -131.7
+  and -126.8 ps: their hold repair to a 15 ps margin added 1.4% of cell area in buffers on the D pins that the
+  setup paths end on. Trials of one round (build/1ghz/dev8a, dev8b): with a 5 ps hold margin -20.5 ps; with no
+  hold repair +3.0 ps and 0 TNS, hold -4.3 ps. Routing every net again after the repair, instead of the repaired
+  nets alone, read -126 to -148 ps in both.
+* The grade's stage therefore repairs setup alone in the first round and setup then hold to a 2 ps margin in
+  the second: +3.0 ps and 0 TNS after the first round; -4.7 ps, -7.6 ps TNS and hold +2.0 ps (17 hold buffers)
+  after the second, no overflow, 63,745 cells, 9,328.7 um2 of cells, 51.2%.
+
+A placement trial that joined the electrical repair buffers to their regions as well (969 at the first
+legalization, build/1ghz/dev7) read +1.1 ps with SLVT at 6.9%, but the legalizer again packed every region
+against its edges around a diamond-shaped hole (runs/2026-12-25-1ghz-joined-electrical.png), even at 0.38
+density, so it was not taken further.
+
+Detailed route. ``make 1ghz-signoff`` on 6385f08 routed attempt 4 in detail on 14 threads (the router 1 h 37 min,
+peak 33.1 GB). Its seven rounds left 30,472, 12,561, 11,825, 6,596, 6,242, 5,744 and 5,561 markers,
+where release 1.1's route (rebuilt this session, runs/2026-12-26-release-rebuild.rst) left 24,289, 5,444,
+5,023, 617, 285, 104 and 13. 5,044 of the 5,561
+lie in one 30 x 30 um window, x 210 to 240 um and y 30 to 60 um, where the register file, the processing
+elements and the sort regions meet; by layer M2 1,745, M3 1,263, M4 1,437, M5 475, cuts V2 to V6 481. Against
+release 1.1's route the wire is longer (574,089 against 499,568 um) and much more of it is on M6 and M7 (78,150
+and 30,054 um against 49,681 and 7,265), as the resistance-aware global route put it there; there are 8% more
+vias (777,501 against 719,305).
+
+Extracted, the first route reads -34.0 ps and -1.84 ns TNS setup and -4.0 ps hold, with 105 sink pins over the
+routing ECO's 290 ps slew target. The routing ECO's second route, which would clear markers and buffer those
+slews, was not run: the release's stage stops on a port among the slow pins (``slow pin scan_out[0] is not an
+instance pin``, a trial in build/1ghz/r2), and it routes every net again, two hours or more. So the first route
+went on unchanged (``make 1ghz-signoff FIX_REROUTE=0`` on bda31d9) to the timing ECO, which read the extraction
+and swapped thresholds only, no wire changed:
+
+* setup: 226 cells to SLVT in two passes, -34.0 ps to +3.1 ps, 0 TNS;
+* hold: 20 cells to slower twins, -4.0 ps to -2.9 ps, one endpoint left;
+* slew: 21 drivers to SLVT, one pin left over the 320 ps limit (``u_front_end.u_reencode.cell_5484/A``, 328.4
+  ps), and 15 clock leaf drivers to SLVT;
+* 282 swaps in all, SLVT 5.4% of the core cells (3,396 of 63,472).
+
+These figures are on a route with 5,561 markers, some of them shorts, so they are estimates of the routed timing
+and not sign-off figures.
+
+Sign-off run. ``make 1ghz-signoff NUM_THREADS=6 FIX_REROUTE=0`` on bda31d9 then wrote the final database and the
+views and ran the sign-off command and the project checks on them:
+
+* 25 of the 31 checks pass: lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, structure,
+  crossings, frozen, placement, macros, grid, antenna, power, ir, corners, parasitics, clocks, sdc, constrained,
+  exceptions and goals (in that run most of them failed only on their stale pending rows, which were removed);
+* setup +3.1 ps at SS in both modes (+163.8 ps TT, +220.5 ps FF), 0 TNS; hold +7.7 ps SS, -0.5 ps TT and -3.1 ps
+  FF, one endpoint: the scan hop ``u_scl.u_regfile.low_select[13]_reg/QN`` to
+  ``g_llr_pointer[7].value[0]_reg/SI``, which has no cell for the ECO's swaps (slack);
+* two pins over the 320 ps slew limit at SS, ``u_front_end.u_reencode.cell_5484/A`` 328.4 ps and ``cell_6156/A1``
+  326.3 ps (electrical);
+* 5,552 router markers (routing), 390 deck markers beyond a stock block's (drc) and 123 shorts (lvs), nearly all in
+  the window above;
+* 63,745 cells, 9,328.7 um2 of cells, 51.4% in the sign-off command's count (51.2% in the project check's), power
+  at the workload 52.3 mW at TT (40.7 mW of it the macros' stated figures), static IR drop 1.99% (13.9 mV);
+* ``clk`` 341.9 ps mean at SS and 197.6 ps at FF, spread over all registers 197.9 ps at SS and 120.6 ps at FF,
+  about 120 ps of it the early tap of the five ``low_source`` registers, put there on purpose; ``cfg_clk`` 340.5 ps
+  mean, 58.1 ps spread at SS; the crossings' worst setup 79.3 ps (``cfg_clk`` to ``clk``) at SS;
+* the 17 project checks pass, the register file's path among them at +7.9 ps at SS (``xbar_select[14]`` to
+  ``stage16_llr[317]``), SLVT 5.3% (3,396 of 63,745 cells), the survivor loop at 7 cycles a bit.
+
+signoff/pending now lists routing, drc, lvs, slack, electrical and record for the grade.
 
 What limits the grade
 ---------------------
 
-Every attempt that reached global routing fails on the same loop: the register file's select registers, the
-read crossbar, the leaf logic and the write of the lower stages, in one cycle. Before repair its data path takes about 1,060 ps at SS; the
-clock tree's skew is not the cause (at zero skew it reads about -164 ps before repair, and the released tree
-helped it by 17 ps). After repair almost every cell on the worst path is SLVT, so threshold swaps are spent
-there, and what is left is wire: the selects fan out over the register file's 43 x 93 um region, and the
-repair buffers that should shorten those wires were legalized out of it, which attempt 4 addresses.
+Attempts 1 to 3 failed at global route on the register file's loop: the select registers, the read crossbar,
+the leaf logic and the write of the lower stages in one cycle. Skew was part of it (the ``low_source`` selects
+were clocked 80 ps late against the registers they feed), and the rest was wire that the placement estimate did
+not see: high-fanout select and crossbar nets whose drivers the legalizer had put outside the regions, routed on
+the two high-resistance layers. The early tap and the resistance-aware route take those away without touching
+the RTL, the global-route repair converges once its hold buffers no longer land on the setup paths, and after
+detailed routing the timing ECO's threshold swaps bring setup to +3.1 ps. What limits attempt 4 is now
+routability: the markers gather where the four decoder regions meet and the loop's wires cross.
 
 Not done or not checked
 -----------------------
 
-* No attempt was routed in detail, since none came near timing at global route.
-* Attempt 4 has not been taken past placement.
-* Global-route repair does not converge at 1 GHz: in both attempts that reached it, its rounds cut TNS but left
-  the worst path as bad as before repair once the repaired nets were routed again.
-* The RTL lever of the plan (one more cycle in the survivor loop, which takes 7 of its 8) was not started: the
-  register file's read-through-leaf path is the one that it would split, and the implementation levers above
-  are not exhausted.
+* Attempt 4's route is not clean, and the routing ECO's second route was not run on it (it stops on a port
+  among the slow pins; its script is the release's and stays as it is).
+* A trial that cut the global router's capacity by half on M2 to M5 over the marker window (build/1ghz/dev11)
+  could not remove the overflow in 30 rounds and went on to take the clock nets' rules off; it was stopped. The
+  window's demand, not only its capacity, has to come down: the next step is the placement where the regions meet
+  beside the east bank.
+* The hold miss and the two slews need cells (a delay cell, two buffers), which only a routing ECO can add.
+* The RTL lever of the plan (one more cycle in the survivor loop, which takes 7 of its 8) was not started.
+* Attempts 1 to 3 were not routed in detail.
+* The early tap's lead (120 ps) and the hold margin at global route (2 ps) were each set from one trial, not
+  from a sweep.

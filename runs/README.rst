@@ -62,6 +62,13 @@ run                             stage reached   LIST_SIZE  cells     WNS clk    
 2026-12-25-1ghz-closure         clock tree      4          63,240    -19.0 ps   +64.3 ps     -0.07 ns  +4.5 ps   --        --      51.0%
 2026-12-25-1ghz-closure         global route    4          66,326    -156.3 ps  +88.6 ps     -15.7 ns  +9.6 ps   0         --      52.0%
 2026-12-25-1ghz-closure         placement       4          59,867    +1.1 ps    +244.4 ps    0 ns      not run   --        --      49.7%
+2026-12-25-1ghz-closure         clock tree      4          63,576    -0.7 ps    +44.1 ps     -0.00 ns  +4.8 ps   --        --      51.1%
+2026-12-25-1ghz-closure         global route    4          --        -83.3 ps   --           -4.71 ns  +12.5 ps  0         --      --
+2026-12-25-1ghz-closure         global route    4          63,745    -4.7 ps    +38.5 ps     -0.01 ns  +2.0 ps   0         --      51.2%
+2026-12-25-1ghz-closure         detailed route  4          --        -34.0 ps   +92.7 ps     -1.84 ns  -4.0 ps   0         5,561   --
+2026-12-25-1ghz-closure         ECO             4          63,745    +3.1 ps    +92.7 ps     0 ns      -2.9 ps   0         5,561   --
+2026-12-25-1ghz-closure         sign-off run    4          63,745    +3.1 ps    --           0 ns      -3.1 ps   0         5,552   51.4%
+2026-12-26-release-rebuild      detailed route  4          --        --         --           --        --        --        13      --
 ==============================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
 
 The sign-off runs' DRC figures count the deck's markers beyond a stock block's; the router left 24,684 in the
@@ -71,8 +78,13 @@ ECO rows' hold is the ECO session's own reading; the sign-off runs read +2.3 ps 
 and +2.5 ps (release 1.2, the run of 54e94dc; the ECO rows are that run's stages).
 The ECO apply stage's overflow was not measured (n/m): its incremental global route wrote no congestion report
 and printed no overflow figure. The cell counts of the synthesis runs are per module before flattening, and the placement's
-counts exclude taps and macros. The 1 GHz timing row is release 1.2's final database timed with the 1 GHz grade's
+counts exclude taps and macros. The release rebuild row is release 1.1's detailed route rebuilt from an empty build folder, byte for byte the
+release run's. The 1 GHz timing row is release 1.2's final database timed with the 1 GHz grade's
 constraints (``clk`` 1.000 ns, ``cfg_clk`` 2.000 ns), with nothing built.
 The 1 GHz closure rows are the grade's attempts in order, at 1.000 ns: the release's stages, then the fitted
 wire RC with repair buffers joined to the decoder regions (stopped in global routing), then the grade's
-placement and clock-tree stages, then larger decoder regions with setup repair's buffers joined (placement only). From the second attempt on, the estimates use the fitted wire RC.
+placement and clock-tree stages, then larger decoder regions with setup repair's buffers joined, the lower read
+selects' early clock tap and a resistance-aware global route. From the second attempt on, the estimates use the
+fitted wire RC. The fourth attempt's first global-route row is the release's repair rounds on its route, the second
+the grade's own; its sign-off row is the run of bda31d9 on a route that the router left with markers (its DRC column
+counts router markers; the deck found 390 beyond a stock block's).
