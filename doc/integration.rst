@@ -361,27 +361,32 @@ slack of the pair agrees with the block's within 5 ps, except the two scan outpu
 
 Release 1.3 adds a 1 GHz grade of the block (the specification, 1 GHz grade). It is the same footprint and
 function as release 1.2, with ``clk`` at 1.000 ns and ``cfg_clk`` at 2.000 ns, and sustains 26 candidates per
-250 us slot where release 1.2 sustains 23. The grade is not signed off yet and has no hand-off views: its flow
-reaches global routing, where setup at SS still misses (runs/2026-12-25-1ghz-closure.rst). Integrate release 1.2
-until the grade's views exist. ``make 1ghz-views`` will write them from the grade's final database into
-``build/1ghz/flow/views``, with the same files and read-back as release 1.2's, and the written functional SDC
-carries the grade's clocks and budgets.
+250 us slot where release 1.2 sustains 23. The grade is not signed off: its fourth attempt is routed and meets
+setup after the timing ECO, but its route still has router markers and shorts, one scan hop misses hold by 3.1 ps
+at FF and two pins miss the slew limit (runs/2026-12-25-1ghz-closure.rst). ``make 1ghz-views`` has written its
+views from that database into ``build/1ghz/flow/views``, with the same files and read-back as release 1.2's, and
+the written functional SDC carries the grade's clocks and budgets. They serve floorplanning and early timing of a
+SoC; integrate release 1.2 for tape-out until the grade signs off.
 
 ======================================  ===============================  ===============================================
-figure                                  release 1.2, 900 MHz             1 GHz grade
+figure                                  release 1.2, 900 MHz             1 GHz grade, attempt 4 (route not clean)
 ======================================  ===============================  ===============================================
 ``clk``, ``cfg_clk`` periods            1,111 ps, 2,222 ps               1,000 ps, 2,000 ps
 uncertainty                             35, 67 ps setup, 8 ps hold       the same
 budgets ``re_*``, ``res_*``             445 ps, 555 ps                   400 ps, 500 ps
 budgets ``axil_*`` and ``irq``, other   1,111 ps, 555 ps                 1,000 ps, 500 ps
-``clk`` insertion delay, mean at SS     344.6 ps (routed)                344.0 ps after the clock tree, before routing
-                                                                         (attempt 3, placement estimates)
-``clk`` insertion delay, mean at FF     207.0 ps (routed)                202.1 ps, as above
-``clk`` spread over all registers, SS   113.4 ps (routed)                72.5 ps after the clock tree (attempt 3)
+``clk`` insertion delay, mean at SS     344.6 ps (routed)                341.9 ps (routed)
+``clk`` insertion delay, mean at FF     207.0 ps (routed)                197.6 ps (routed)
+``clk`` spread over all registers, SS   113.4 ps (routed)                197.9 ps, about 120 ps of it the five
+                                                                         ``low_source`` registers' early tap
 macro power for the IR analysis         4.0 and 3.0 mW                   4.5 and 3.4 mW
-power at the workload, TT               47.0 mW                          not measured (no routed database)
-static IR drop, VDD and VSS             1.45%, 1.33%                     not measured (no routed database)
+power at the workload, TT               47.0 mW                          52.3 mW (40.7 mW of it the macros' figures)
+static IR drop                          1.45%, 1.33%                     1.99% (13.9 mV)
 ======================================  ===============================  ===============================================
+
+The grade's figures are those of the sign-off run on the tree of bda31d9. The views' own sessions, which time the
+model SDC one corner at a time, read the ``clk`` register arrival at 291.1 ps mean at SS and 177.6 ps at FF
+(release 1.2's read 328.0 and 199.9 ps).
 
 The grade's insertion delay is a hand-off figure of its own. Every port budget counts from the block's mean
 register clock arrival, so the SoC's tree must be balanced to the figure in the grade's Liberty models and in
@@ -389,8 +394,8 @@ this table, not to release 1.2's. A SoC tree balanced for 345 ps against a grade
 earlier takes the difference from hold at ``res_*`` and ``re_tready``, while the grade's own sign-off, counted
 from its own mean arrival, still passes. The read-back of the grade's views holds this case: with the SoC clock
 85 ps later than the block's, the Liberty pair fails hold at FF (-64.8 ps on a trial copy). The figure in the
-table is taken after the clock tree with placement estimates and will move with routing; the grade's final
-database gives the one to use.
+table is that of attempt 4's route; a clean route will move it, and the grade's signed-off database gives the one
+to use.
 
 Estimates and open figures
 --------------------------

@@ -41,7 +41,8 @@ flow/release_digests.txt (release 1.1's lines), the detailed route among them: s
 stages rebuild release 1.1 byte for byte from the committed tree up to its first extraction.
 
 Release 1.1's routing ECO (8_fix) started again at 02:45, on the same clone, once the grade's detailed route had
-finished; it had not finished when this record was written.
+finished, and was stopped at 03:10 unfinished: with the grade's sign-off run beside it the machine had 3 GB of its
+48 GB left. A stage that is stopped leaves no output, so it runs again from its start.
 
 Not done yet
 ------------

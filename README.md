@@ -1,9 +1,11 @@
 # pscch_dec
 
-**Release 1.3, a 1 GHz grade of the block, is in progress and not signed off.** Its flow reaches global routing,
-where setup at SS still misses 1.000 ns by 113 to 156 ps on the register file's read-through-leaf loop
-(runs/2026-12-25-1ghz-closure.rst). Releases 1.2 and 1.1 stay signed off at 900 MHz, with their scripts,
-settings and databases unchanged.
+**Release 1.3, a 1 GHz grade of the block, is in progress and not signed off.** Its fourth attempt is routed
+in detail, and after the timing ECO's threshold swaps the sign-off run reads +3.1 ps setup at SS and 25 of 31
+checks passing; but the router left 5,552 markers, nearly all where the register file, the processing elements
+and the sort meet (x 210 to 240 um, y 30 to 60 um), with 123 shorts, one scan hop misses hold by 3.1 ps at FF and
+two pins miss the slew limit (runs/2026-12-25-1ghz-closure.rst). Releases 1.2 and 1.1 stay signed off at 900 MHz,
+with their scripts, settings and databases unchanged.
 
 **Release 1.2 (commit 54e94dc) is signed off**, and release 1.1 (commit c6558ba) with it: one `make signoff
 NUM_THREADS=11 SIGNOFF_ARGS=--record` on a clean clone of 54e94dc ended SIGNOFF PASS for release 1.1's
@@ -31,9 +33,10 @@ same budgets in cycles (the specification, 1 GHz grade). It is synthesized afres
 by its own flow in build/1ghz (flow/1ghz.mk). The released stage scripts run unchanged for the grade through
 flow/1ghz/stage.tcl, which lays the grade's settings (flow/1ghz/settings.tcl: constraints/func_1ghz.sdc, the
 mapping target, release 1.1's core, the decoder regions' density, the fitted wire RC) over flow/util.tcl; a stage
-that works differently has its own script in flow/1ghz/ (placement, clock tree, scan stitch, views). Its sign-off
-configuration is signoff/pscch_dec_1ghz.toml, with the locked limits and a frozen table that keeps ports, pins, pin
-order and outline against release 1.1's final database.
+that works differently has its own script in flow/1ghz/ (placement, clock tree, scan stitch, global routing, the
+routing ECO, views). The grade's stages run on 8 threads, its detailed routes on 14, whatever NUM_THREADS says. Its
+sign-off configuration is signoff/pscch_dec_1ghz.toml, with the locked limits and a frozen table that keeps ports,
+pins, pin order and outline against release 1.1's final database.
 
 Releases 1.1 and 1.2 are held as they were: every released stage runs at the thread count of its release build
 whatever NUM_THREADS says (14, and 12 for the ECO's apply and route stages), flow/release_stamps.txt keeps every
@@ -43,28 +46,36 @@ and CI recomputes the stamps from the committed files (`make check-release-stamp
 | target | grade | grade, best so far | run | release 1.2, 54e94dc |
 |---|---|---|---|---|
 | clocks | `clk` 1.000 ns, `cfg_clk` 2.000 ns | constraints/func_1ghz.sdc | | 1.111 ns, 2.222 ns |
-| port budgets | 400 ps `re_`, 500 ps `res_`, 1,000 ps `axil_` and `irq`, 500 ps other ports | written back as the grade's SDC and held to these by the views read-back, on a copy of release 1.2's database | `make 1ghz-views` trial, 4a7067a | 445, 555, 1,111, 555 ps |
-| setup at SS | WNS >= 0 | at global route: -113.3 ps, 287 endpoints with the platform's wire RC (attempt 1, a fresh session; the stage read -81.9 ps); -156.3 ps, -15.7 ns TNS with the fitted RC (attempt 3) | runs/2026-12-25-1ghz-closure.rst | +3.3 ps, routed and extracted |
+| port budgets | 400 ps `re_`, 500 ps `res_`, 1,000 ps `axil_` and `irq`, 500 ps other ports | written back as the grade's SDC and held to these by the views read-back | `make 1ghz-views`, attempt 4 | 445, 555, 1,111, 555 ps |
+| setup at SS | WNS >= 0 | +3.1 ps, 0 TNS in both modes, extracted, on attempt 4's route, which still has router markers (-34.0 ps before the timing ECO's threshold swaps; -4.7 ps at global route) | sign-off run on the tree of bda31d9, `make 1ghz-signoff FIX_REROUTE=0` | +3.3 ps, routed and extracted |
 | release 1.2's database at 1 GHz | | -107.7 ps, -58.3 ns TNS, 1,153 endpoints (704 in the register file) | `make grade-gap`, runs/2026-12-25-1ghz-gap.rst | |
-| hold at SS and FF | WNS >= 0 | +9.6 ps at global route | attempt 3 | +3.1 ps SS, +2.5 ps FF |
-| register file read through PE to write | positive slack | +26.2 ps at placement with ideal clocks (attempt 4); the worst path of every stage after placement in attempts 1 to 3 | runs/2026-12-25-1ghz-closure.rst | +3.3 ps |
-| cycles | 3,200 a pass, 9,600 a candidate, 8 per information bit | 2,919, 8,419, 7 (the bench at 1 ns) | `signoff run --only lock,design,bench` on the grade's configuration, e2fc248 | the same |
-| bench, coverage, mutants | pass | pass: 16 of 16 bench items, coverage and mutants pass; gatesim passes on the synthesized netlist | whole sign-off run on the tree of ee9f1c2: 6 passed, 25 failed for lack of a routed database | pass |
-| SLVT | at most 28% of cells | 3.9% after placement (attempt 4), 4.2% (attempt 3) | runs/2026-12-25-1ghz-closure.rst | 1.7% |
-| utilization | 52% plus or minus 3% | 52.0% at global route (66,326 cells, 9,609.7 um2 of cells) | attempt 3, `make 1ghz-area` | 51.5% |
-| `clk` insertion and skew, all registers | reported | 344.0 ps mean, 309.0 to 381.5 ps at SS (202.1 ps, 180.3 to 225.0 ps at FF) after the clock tree, placement estimates | attempt 3 | 344.6 ps, 113.4 ps skew at SS, routed |
-| static IR drop | 3% per rail (4.5 and 3.4 mW per macro) | not measured: no routed database | | 1.45%, 1.33% (4 and 3 mW) |
-| routing, DRC, LVS | clean | not routed | | pass |
-| sign-off | SIGNOFF PASS | not signed off: signoff/pending lists the 25 checks that need the routed database | whole `signoff run signoff/pscch_dec_1ghz.toml` on the tree of ee9f1c2 | SIGNOFF PASS |
+| hold at SS and FF | WNS >= 0 | +7.7 ps SS, -3.1 ps FF and -0.5 ps TT on one scan path (`low_select[13]` to an SI pin) | as for setup | +3.1 ps SS, +2.5 ps FF |
+| register file read through PE to write | positive slack | +7.9 ps at SS, extracted (`xbar_select[14]` to `stage16_llr[317]`) | `make 1ghz-project-checks`, attempt 4 | +3.3 ps |
+| cycles | 3,200 a pass, 9,600 a candidate, 8 per information bit | 2,919, 8,419, 7 (the bench at 1 ns) | sign-off run, bda31d9 | the same |
+| bench, coverage, mutants, function | pass | pass: 16 of 16 bench items, coverage, mutants, gate-level simulation, equivalence and the RTL checks | sign-off run, bda31d9 | pass |
+| SLVT | at most 28% of cells | 5.3% (3,396 of 63,745) | `make 1ghz-project-checks`, attempt 4 | 1.7% |
+| utilization | 52% plus or minus 3% | 51.2% (63,745 cells, 9,328.7 um2 of cells) | as above | 51.5% |
+| `clk` insertion and skew, all registers | reported | 341.9 ps mean at SS, 197.6 ps at FF; spread 197.9 ps at SS, 120.6 ps at FF, of which about 120 ps is the lower read selects' early tap on purpose | `make 1ghz-project-checks`, attempt 4 | 344.6 ps, 113.4 ps skew at SS |
+| power at the workload, TT | reported | 52.3 mW (40.7 mW of it the macros' stated figures) | sign-off run, bda31d9 | 47.0 mW |
+| static IR drop | 3% per rail (4.5 and 3.4 mW per macro) | 1.99% (13.9 mV) | sign-off run, bda31d9 | 1.45%, 1.33% (4 and 3 mW) |
+| routing, DRC, LVS | clean | not clean: 5,552 router markers, 390 deck markers beyond a stock block's, 123 shorts, nearly all where the register file, processing element and sort regions meet | sign-off run, bda31d9 | pass |
+| sign-off | SIGNOFF PASS | not signed off: 25 of 31 checks pass; routing, drc, lvs, slack (hold), electrical (two slews) and record are listed in signoff/pending | sign-off run on the tree of bda31d9 with its pending list | SIGNOFF PASS |
+| CI | about 20 minutes | 12 of 12 steps in 1,074 s from a clean clone with an empty HOME and environment | rehearsal of bda31d9 | |
 
-Slack figures rest on the SRAMs' typical views and are estimates. The grade's flow took three attempts to global
-routing this far. Every one fails on the same loop: the register file's select registers, the read crossbar, the
-leaf logic and the write of the lower stages in one cycle, about 1,060 ps of data at SS before repair, where the
-clock tree's skew is not the cause. After repair nearly every cell on it is SLVT; what is left is wire, and the
-repair buffers that should shorten it were legalized out of the register file's region. The fourth attempt sizes
-the decoder regions at a lower density and lets setup repair's buffers join them, which took placement from -41.6
-ps to +1.1 ps with ideal clocks (runs/2026-12-25-1ghz-placement-regions.png); its clock tree and global route have
-not run yet. The plan's last lever, one more cycle in the survivor loop (7 of 8 are used), has not been started.
+Slack figures rest on the SRAMs' typical views and are estimates, and every figure of attempt 4's route is taken on
+a route that the router left with markers, some of them shorts. Attempts 1 to 3 failed at global route on the
+register file's loop: the select registers, the read crossbar, the leaf logic and the write of the lower stages
+in one cycle. The fourth attempt took it apart without touching the RTL. The five `low_source` select flip-flops,
+which start most of those paths and were clocked 80 ps after the registers that they feed, get an early clock
+tap 120 ps ahead of the register mean; the global router is resistance-aware, which keeps the high-fanout select
+and crossbar nets off M2 and M3 (before repair -52.5 ps in place of -205.1 ps); and the global-route repair mends
+setup before hold, to a 2 ps hold margin, so that its hold buffers no longer land on the setup paths. After
+detailed routing and the timing ECO's threshold swaps setup passes. What is left is routability: the router's
+markers gather in one 30 x 30 um window where the decoder regions meet beside the east bank, and the routing ECO's
+second route, which would clear them, fails on a port among its slow pins in the release's script. The plan's last
+lever, one more cycle in the survivor loop (7 of 8 are used), has not been needed so far and was not started.
+
+![routed layout of the grade's fourth attempt by unit, macros grey, the south-east keep-out hatched](runs/2026-12-26-1ghz-routed-layout.png)
 
 ## Release
 
@@ -184,10 +195,10 @@ recomputes every released stage's content stamp from the committed files and hol
 flops beside the release's own, its placement after the function runs (`make 1ghz-ci-flow`), then `signoff run
 signoff/pscch_dec_1ghz.toml --early` on its placed database and `make 1ghz-check-floorplan`. It ends with a line
 `ci: N passed, N failed`. The function runs of both configurations go one after the other beside the flow, each
-share of the cores held by affinity. A rehearsal of `.ci/run` on cc1a88e from a clean clone with an empty HOME and
-environment passed 12 of 12 steps in 1,204 s: the release's flow to placement 770 s, the two function runs 161 s
-and 167 s, then the grade's placement 843 s on their share (its synthesis to scan flops, 135 s, ran beside the
-release's flow). The rehearsal of 516e8ba, before the grade, took 917 s.
+share of the cores held by affinity. A rehearsal of `.ci/run` on bda31d9 from a clean clone with an empty HOME and
+environment passed 12 of 12 steps in 1,074 s; that of cc1a88e took 1,204 s (the release's flow to placement 770
+s, the two function runs 161 s and 167 s, then the grade's placement 843 s on their share), and that of 516e8ba,
+before the grade, 917 s.
 
 `make signoff` builds everything from a clean checkout: synthesis, floorplan, power grid, scan flops, placement
 (with the scan-enable buffer tree), scan stitching, clock trees, global and detailed routing, the routing ECO
@@ -214,8 +225,10 @@ utilization of every stage built. It synthesizes release 1.2's patched RTL afres
 scripts unchanged through flow/1ghz/stage.tcl, which lays the grade's settings (flow/1ghz/settings.tcl: its
 constraints, mapping target and fixed core) over flow/util.tcl. A stage that works differently for the grade has
 its own script under flow/1ghz/: placement (a setup margin, setup repair's buffers joining the decoder regions, and
-repair rounds after legalization), the clock tree (larger register leaves, the SRAM taps behind buffer chains), the
-stitch stage, which puts the scan pins back where release 1.1 has them, and the views. Each stage depends on a
+repair rounds after legalization), the clock tree (larger register leaves, the SRAM taps behind buffer chains, the
+lower read selects' early tap), the stitch stage, which puts the scan pins back where release 1.1 has them, global
+routing (resistance-aware, setup repaired before hold), the routing ECO (the release's second route only where
+the first route left markers or slow sinks; `FIX_REROUTE=0` passes the first route on as it is) and the views. Each stage depends on a
 stamp (build/flow/stamps/, build/eco/flow/stamps/, build/1ghz/flow/stamps/) of the MD5 sums of its input files and
 the settings that it reads, so a stage runs again only when the content of its inputs changes, not their dates.
 Everything is built under build/, which may be a link to a cache folder.
