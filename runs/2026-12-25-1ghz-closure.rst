@@ -195,11 +195,14 @@ These figures are on a route with 5,561 markers, some of them shorts, so they ar
 and not sign-off figures.
 
 Sign-off run. ``make 1ghz-signoff NUM_THREADS=6 FIX_REROUTE=0`` on bda31d9 then wrote the final database and the
-views and ran the sign-off command and the project checks on them:
+views and ran the sign-off command and the project checks on them, and ``signoff run signoff/pscch_dec_1ghz.toml
+-j 8`` ran once more with the pending list below:
 
-* 25 of the 31 checks pass: lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, structure,
-  crossings, frozen, placement, macros, grid, antenna, power, ir, corners, parasitics, clocks, sdc, constrained,
-  exceptions and goals (in that run most of them failed only on their stale pending rows, which were removed);
+* 24 checks pass: lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings,
+  frozen, placement, macros, grid, power, ir, corners, parasitics, clocks, sdc, constrained, exceptions and goals
+  (in the first run most of them failed only on their stale pending rows; those rows were removed and the run of
+  the same tree again read SIGNOFF OPEN with these 24 passing, the six below open, and antenna not applicable,
+  since the kit has no antenna rules);
 * setup +3.1 ps at SS in both modes (+163.8 ps TT, +220.5 ps FF), 0 TNS; hold +7.7 ps SS, -0.5 ps TT and -3.1 ps
   FF, one endpoint: the scan hop ``u_scl.u_regfile.low_select[13]_reg/QN`` to
   ``g_llr_pointer[7].value[0]_reg/SI``, which has no cell for the ECO's swaps (slack);

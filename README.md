@@ -1,8 +1,8 @@
 # pscch_dec
 
 **Release 1.3, a 1 GHz grade of the block, is in progress and not signed off.** Its fourth attempt is routed
-in detail, and after the timing ECO's threshold swaps the sign-off run reads +3.1 ps setup at SS and 25 of 31
-checks passing; but the router left 5,552 markers, nearly all where the register file, the processing elements
+in detail, and after the timing ECO's threshold swaps the sign-off run reads +3.1 ps setup at SS and 24 checks
+passing, 6 open; but the router left 5,552 markers, nearly all where the register file, the processing elements
 and the sort meet (x 210 to 240 um, y 30 to 60 um), with 123 shorts, one scan hop misses hold by 3.1 ps at FF and
 two pins miss the slew limit (runs/2026-12-25-1ghz-closure.rst). Releases 1.2 and 1.1 stay signed off at 900 MHz,
 with their scripts, settings and databases unchanged.
@@ -59,7 +59,7 @@ and CI recomputes the stamps from the committed files (`make check-release-stamp
 | power at the workload, TT | reported | 52.3 mW (40.7 mW of it the macros' stated figures) | sign-off run, bda31d9 | 47.0 mW |
 | static IR drop | 3% per rail (4.5 and 3.4 mW per macro) | 1.99% (13.9 mV) | sign-off run, bda31d9 | 1.45%, 1.33% (4 and 3 mW) |
 | routing, DRC, LVS | clean | not clean: 5,552 router markers, 390 deck markers beyond a stock block's, 123 shorts, nearly all where the register file, processing element and sort regions meet | sign-off run, bda31d9 | pass |
-| sign-off | SIGNOFF PASS | not signed off: 25 of 31 checks pass; routing, drc, lvs, slack (hold), electrical (two slews) and record are listed in signoff/pending | sign-off run on the tree of bda31d9 with its pending list | SIGNOFF PASS |
+| sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 24 checks pass, antenna does not apply (the kit has no antenna rules), and routing, drc, lvs, slack (hold), electrical (two slews) and record are open, listed in signoff/pending | sign-off run on the tree of bda31d9 with its pending list | SIGNOFF PASS |
 | CI | about 20 minutes | 12 of 12 steps in 1,074 s from a clean clone with an empty HOME and environment | rehearsal of bda31d9 | |
 
 Slack figures rest on the SRAMs' typical views and are estimates, and every figure of attempt 4's route is taken on
