@@ -241,10 +241,12 @@ Not done or not checked
   could not remove the overflow in 30 rounds and went on to take the clock nets' rules off; it was stopped. The
   window's demand, not only its capacity, has to come down: the next step is the placement where the regions meet
   beside the east bank.
-* The cause of the markers is not settled. The global router's guides over the window on attempt 4's clock-tree
-  database, with and without -resistance_aware (before repair, build/1ghz/probe): 3.7% more guide area with it,
-  about the same on M2 to M5 and 27% and 45% more on M6 and M7, so more via stacks through the lower layers. The
-  placement where the regions meet beside the east bank's pins is the other candidate.
+* The cause of the markers is not settled, but the window carries more routing than release 1.1's did. Guide
+  area over the window from the global routes written by write_guides (build/1ghz/probe): release 1.1's 8_grt.odb
+  38,373 um2, attempt 4's 49,789 um2 (+30%; M2 and M3 the same, M4 +38%, M5 +53%, M6 +92%, M7 5.7 times), where
+  the whole die's grows by 12%. On attempt 4's clock-tree database before repair, -resistance_aware accounts for
+  3.7% of it (46,107 um2 without, 47,791 with), so most of the growth comes with the grade's netlist and
+  placement, where the regions meet beside the east bank's pins. That placement is the next thing to change.
 * The hold miss and the two slews need cells (a delay cell, two buffers), which only a routing ECO can add.
 * The RTL lever of the plan (one more cycle in the survivor loop, which takes 7 of its 8) was not started.
 * Attempts 1 to 3 were not routed in detail.
