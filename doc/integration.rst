@@ -114,8 +114,8 @@ reset          clock        edge   minimum length        budget  effect
 =============  ===========  =====  ====================  ======  ===========================================
 
 The core's own reset is the AND of both registered resets, except in the result register, which only ``rst_n``
-resets. After either reset the RE stream source must restart at a candidate boundary. ``re_tready`` falls at the
-edge after the first edge that samples ``rst_n`` low.
+resets. After either reset the RE stream source must restart at a candidate boundary. The cycles at the ports
+around each reset are given in the interface description (PSCCH decoder interface, RE stream and AXI4-Lite).
 
 Ports and budgets
 -----------------

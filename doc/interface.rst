@@ -2,7 +2,7 @@ PSCCH decoder interface
 =======================
 
 This page gives what is seen at the ports and registers of ``pscch_dec``. The function behind them is in the
-specification (doc/specification.rst).
+PSCCH decoder specification.
 
 Ports
 -----
@@ -60,7 +60,9 @@ A beat is accepted on a rising ``clk`` edge with ``re_tvalid`` and ``re_tready``
 while the core is in reset, while ``ENABLE`` is 0 and no candidate is partly received, and while both RE buffers
 hold candidates. Once a candidate has had a beat accepted, ``re_tready`` stays high until its ``re_tlast``
 (beats past the expected count are accepted and dropped), even when software clears ``ENABLE`` meanwhile.
-``re_tuser`` is sampled with the first beat of each candidate only.
+A write of ``ENABLE`` acts on ``re_tready`` from the first ``clk`` edge after the ``cfg_clk`` edge that carries
+it out, so a first beat accepted at that edge still starts a candidate. ``re_tuser`` is sampled with the first
+beat of each candidate only.
 
 Because ``rst_n`` is registered where it enters, ``re_tready`` is low from the edge after the first edge that
 samples ``rst_n`` low. After the reset, the first edge that samples ``rst_n`` high sets the registered reset, and a
@@ -81,15 +83,20 @@ The ready outputs are registered, so that no input reaches an output through log
 ``axil_wvalid`` both high, carries out the write at the next edge after the one that takes it, and answers on
 the B channel. It takes no new write while a response waits for ``axil_bready``, so back-to-back writes come at
 most one every three cycles. A read is taken in the same way with ``axil_arready``, samples the registers at the
-next edge and is answered on the R channel, and no new read is taken while read data waits for ``axil_rready``. A write and a read may be taken at the same edge. When
-they name the same register, the read returns the value from before the write. ``axil_wstrb`` selects the
-bytes written. The value that a write would leave is checked as a whole.
+next edge and is answered on the R channel, and no new read is taken while read data waits for ``axil_rready``.
+A write and a read may be taken at the same edge. When they name the same register, the read returns the value
+from before the write. ``axil_wstrb`` selects the bytes written. The value that a write would leave is checked
+as a whole.
 
 A write answers SLVERR and changes nothing when it names a pool setting while ``ENABLE`` is 1 or the core is
 busy, when the value it would leave is out of range, or when its address is not in the map. These rules hold for
 a write with no strobe set too. Otherwise a write with no strobe set changes nothing and answers OKAY. A write to
-STATUS or CODED_BITS answers OKAY and changes nothing. Reserved bits are ignored on a write and read as 0. A read of an address
-that is not in the map answers SLVERR with zero data. Addresses are byte addresses, and bits 1:0 are ignored.
+STATUS or CODED_BITS answers OKAY and changes nothing. Reserved bits are ignored on a write and read as 0. A
+read of an address that is not in the map answers SLVERR with zero data. Addresses are byte addresses, and bits
+1:0 are ignored.
+
+After ``cfg_rst_n``, the first ``cfg_clk`` edge that samples it high sets the registered reset, and the slave
+sees valids from the next ``cfg_clk`` edge.
 
 Registers
 ---------
@@ -118,8 +125,15 @@ A GEOMETRY value is out of range when a count is outside its range, when FIRST_S
 or when N_SELECT is 3. A DECODE value is out of range when MAX_PASSES is 0. Writing 1 to a bit of IRQ_STATUS
 clears it. When an event and a clearing write of its bit meet in one cycle, the bit stays set. ``irq`` is high
 while IRQ_STATUS AND IRQ_ENABLE is not zero. DECODE_FAIL (from release 1.2) is set at the first ``cfg_clk`` edge
-after the ``clk`` edge that takes a failed result, and ``irq`` follows it in the same cycle when enabled. STATUS.BUSY also covers a finished result that the decoder holds while an
-earlier one waits at ``res_valid``.
+after the ``clk`` edge that takes a failed result, and ``irq`` follows it in the same cycle when enabled.
+FRAME_ERROR is set at the first ``cfg_clk`` edge after the ``clk`` edge that loads the framing error's result
+into the output register, at either phase. A candidate that ``rst_n`` drops before then sets nothing.
+
+A read samples STATUS at the ``cfg_clk`` edge after it is taken. BUSY is 1 when the core was busy in either of
+the two ``clk`` cycles that end one and two edges before that edge, and RESULT changes only to a value that
+``res_valid`` has held for both, so a result taken in its first cycle may not show. A pool write is judged on
+the same busy value at the edge that carries it out. STATUS.BUSY also covers a finished result that the decoder
+holds while an earlier one waits at ``res_valid``.
 
 Where requests meet
 -------------------
@@ -137,7 +151,8 @@ RE beat at the edge where the registered ``rst_n`` is low    not accepted (``re_
 frame error event and IRQ_STATUS clear in one cycle         the bit stays set
 failed result taken (``res_crc_ok`` 0, passes not 0)        DECODE_FAIL is set at the first ``cfg_clk`` edge
                                                             after the edge that takes it, at either phase
-framing error's result taken (``res_passes`` 0)             FRAME_ERROR only, DECODE_FAIL unchanged
+framing error's result taken (``res_passes`` 0)             DECODE_FAIL unchanged. FRAME_ERROR was set when
+                                                            the result was offered
 passing result taken (``res_crc_ok`` 1)                     DECODE_FAIL unchanged
 DECODE_FAIL event and its clearing write in one cycle       the bit stays set
 failed result taken with the registered ``cfg_rst_n`` low   lost, nothing is set. The same holds when the

@@ -11,8 +11,9 @@ passes. Each result leaves on a valid/ready port with the 64-bit payload, the CR
 passes used.
 
 The block is one flat level on ASAP7 with eight single-port SRAM macros at ``LIST_SIZE`` = 8, timed at 900 MHz
-at the SS corner (0.63 V, 100 C). A 1 GHz grade of the same block is described at the end of this page. Ports and registers are in the interface description (doc/interface.rst).
-The reference model in ``model/`` implements every rule below, and the RTL must match it bit for bit.
+at the SS corner (0.63 V, 100 C). A 1 GHz grade of the same block is described at the end of this page. Ports
+and registers are in the PSCCH decoder interface. The reference model in ``model/`` implements every rule below,
+and the RTL must match it bit for bit.
 
 Normal operation
 ----------------
@@ -23,9 +24,10 @@ the last RE. ``re_tuser`` carries the slot number within the frame and must be s
 It is captured with the first accepted beat and stays with the candidate's RE buffer.
 
 Two RE buffers take candidates in turn. While one candidate is decoded, the next one streams into the other
-buffer. When both buffers hold candidates, ``re_tready`` is low. Every ``re_tlast`` gives exactly one result,
-in arrival order. A result waits in the output register until ``res_ready`` takes it, and the decoder stalls
-meanwhile.
+buffer. When both buffers hold candidates, ``re_tready`` is low. A decoded candidate keeps its buffer until its
+result moves into the output register, so a result waiting at ``res_valid``, a decoded result held behind it
+and one more received candidate stop the input. Every ``re_tlast`` gives exactly one result, in arrival order.
+A result waits in the output register until ``res_ready`` takes it, and the decoder stalls meanwhile.
 
 Framing
 ~~~~~~~
@@ -33,7 +35,8 @@ Framing
 The expected count is B = 12 x PRB_COUNT x SYMBOL_COUNT beats. Beats past B are accepted and dropped. A candidate
 whose ``re_tlast`` comes at a count other than B is not decoded: its result has ``res_passes`` = 0,
 ``res_crc_ok`` = 0 and a zero payload, and the sticky FRAME_ERROR status bit is set, which raises ``irq`` when
-enabled.
+enabled. Its result takes no pass. When no earlier candidate is waiting or being decoded and the output register
+is free, ``res_valid`` rises at the fifth ``clk`` edge after the edge that accepts its ``re_tlast``.
 
 Decode failure
 ~~~~~~~~~~~~~~
@@ -237,9 +240,16 @@ cases as above, no channel interleaver), scrambled and QPSK mapped, and the next
 Pass schedule
 -------------
 
-The cycle counts below are for N = 512 and 12 PRBs by 3 symbols, measured in unit simulations of the RTL. A pass
-takes at most 3,200 cycles and a three-pass candidate at most 9,600, so the block sustains one candidate per
-9,600 cycles, 23 per 250 us slot.
+At the ports, with ``res_ready`` high, each result is offered within 3,200 ``clk`` cycles per pass used after the
+later of its ``re_tlast`` and the offer of the result before it. A three-pass candidate therefore takes at most
+9,600 cycles, so the block sustains one candidate per 9,600 cycles, 23 per 250 us slot.
+
+The cycle counts below are for N = 512, 12 PRBs by 3 symbols and the workload's mask, measured in unit
+simulations of the RTL. Other masks can take longer, because a frozen bit whose partner in its pair is an
+information bit takes a leaf cycle of its own. With every information bit beside a frozen one (88 ones on the
+odd positions, or spread evenly), the longest pass took 2,954 cycles at the ports where the workload's mask takes
+2,919, 35 more, and three-pass results came 8,524 cycles apart against 8,419, still within the budgets
+(runs/2026-12-26-mask-cycles.rst).
 
 ======================  ==================================================================  ========
 phase                   work                                                                cycles
@@ -392,6 +402,8 @@ cycles, because ``cfg_clk`` samples only every second core edge. An event crosse
 
 Both resets are synchronous and active low. Each is registered once where it enters, and a domain is in reset
 while its registered reset is low. Every ready output of a port is low while its domain is in reset.
+``res_valid`` is low while the registered ``rst_n`` is low, and ``axil_bvalid``, ``axil_rvalid`` and ``irq``
+while the registered ``cfg_rst_n`` is low.
 
 ==============  ==============================  ==================================================================
 reset           minimum length                  effect of this reset alone

@@ -51,7 +51,7 @@ and CI recomputes the stamps from the committed files (`make check-release-stamp
 | release 1.2's database at 1 GHz | | -107.7 ps, -58.3 ns TNS, 1,153 endpoints (704 in the register file) | `make grade-gap`, runs/2026-12-25-1ghz-gap.rst | |
 | hold at SS and FF | WNS >= 0 | +7.7 ps SS, -3.1 ps FF and -0.5 ps TT on one scan path (`low_select[13]` to an SI pin) | as for setup | +3.1 ps SS, +2.5 ps FF |
 | register file read through PE to write | positive slack | +7.9 ps at SS, extracted (`xbar_select[14]` to `stage16_llr[317]`) | `make 1ghz-project-checks`, attempt 4 | +3.3 ps |
-| cycles | 3,200 a pass, 9,600 a candidate, 8 per information bit | 2,919, 8,419, 7 (the bench at 1 ns) | sign-off run, bda31d9 | the same |
+| cycles | 3,200 a pass, 9,600 a candidate, 8 per information bit | 2,919, 8,419, 7 (the bench at 1 ns, the workload's mask) | sign-off run, bda31d9 | the same |
 | bench, coverage, mutants, function | pass | pass: 16 of 16 bench items, coverage, mutants, gate-level simulation, equivalence and the RTL checks | sign-off run, bda31d9 | pass |
 | SLVT | at most 28% of cells | 5.3% (3,396 of 63,745) | `make 1ghz-project-checks`, attempt 4 | 1.7% |
 | utilization | 52% plus or minus 3% | 51.2% (63,745 cells, 9,328.7 um2 of cells) | as above | 51.5% |
@@ -125,8 +125,8 @@ release 1.1 columns name their runs.
 | global-route overflow | none | not measured: the apply stage's incremental global route (`global_route -end_incremental`) wrote no congestion report and printed no overflow figure; the ECO route then reached 0 markers | 0 | release run, c6558ba |
 | register file read through PE to write | positive slack | +3.3 ps at SS, extracted, on the same path | +8.3 ps at SS, extracted (xbar_select[6] to stage16_llr[177]; +4.5 ps was release 1.0's) | `make project-checks` on the release 1.1 database, runs of dbc75e1 and 54e94dc |
 | SLVT share | at most 28% of cells | 1.7% (1,080 of 64,620) | 1.6% (1,062 of 64,592) | `make project-checks`, release run, c6558ba |
-| longest pass | 3,200 cycles | 2,919 | 2,919 (`bench_pass_cycles`) | release run, c6558ba |
-| three-pass candidate | 9,600 cycles | 8,419 | 8,419 (`bench_candidate_cycles`) | release run, c6558ba |
+| longest pass, the workload's mask | 3,200 cycles | 2,919 (2,954 with 88 ones on the odd positions, runs/2026-12-26-mask-cycles.rst) | 2,919 (`bench_pass_cycles`) | release run, c6558ba |
+| three-pass candidate, the workload's mask | 9,600 cycles | 8,419 (8,524 with the same mask) | 8,419 (`bench_candidate_cycles`) | release run, c6558ba |
 | survivor loop | 8 cycles per information bit | 7 over 8,184 information bits | 7 over 8,184 information bits | `make project-checks`, release run |
 | bench against the model | every run bit-exact | 16 of 16 bench items pass (one more run, `+test=decode_fail`) | 15 of 15 bench items pass | release run, c6558ba |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (two exclusions with reasons) | release run, c6558ba |
