@@ -218,7 +218,14 @@ views and ran the sign-off command and the project checks on them, and ``signoff
 * the 17 project checks pass, the register file's path among them at +7.9 ps at SS (``xbar_select[14]`` to
   ``stage16_llr[317]``), SLVT 5.3% (3,396 of 63,745 cells), the survivor loop at 7 cycles a bit.
 
-signoff/pending now lists routing, drc, lvs, slack, electrical and record for the grade.
+signoff/pending lists routing, drc, lvs and record for the grade as whole checks, and slack and electrical by the
+items that miss, so that any other miss of the grade fails its run: ``hold/*/FF`` and ``hold/*/TT`` for the scan
+hop, and ``slew/*/*`` for the two slews. That run's report was not kept, so the item names are those of release
+1.1's sign-off items on the same tree (``signoff run signoff/pscch_dec.toml --only slack,electrical -v`` on the
+rebuilt release 1.1 database, 2026-12-26). There the hold check at an SI pin is timed alike in ``func`` and
+``shift`` (the worst hold endpoint at FF is the same SI pin in both modes, +2.6 ps), so the hop misses in both
+modes, and the worst slew reads the same at SS and FF and 98% of it at TT, so the key covers every corner and
+mode. The grade's sign-off run with these keys has not been made yet.
 
 What limits the grade
 ---------------------
