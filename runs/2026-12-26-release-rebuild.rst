@@ -44,10 +44,42 @@ Release 1.1's routing ECO (8_fix) started again at 02:45, on the same clone, onc
 finished, and was stopped at 03:10 unfinished: with the grade's sign-off run beside it the machine had 3 GB of its
 48 GB left. A stage that is stopped leaves no output, so it runs again from its start.
 
-Not done yet
-------------
+The routing ECO then ran alone from 03:49 to 05:03, and extraction, the timing ECO, the final stage and the views
+followed by 05:13. ``make check-release-digests`` then found all 18 of release 1.1's digested outputs equal (the
+11 above, 8_fix.odb, 8_fix.spef, 8_eco.odb, 9_final.odb, 9_final.def and the views' netlist and SPEF). The
+sign-off command on signoff/pscch_dec.toml read SIGNOFF PASS with 28 checks passed (05:37), and ``make
+project-checks`` passed 17 of 17 (05:46). Release 1.2's ECO stages (``make eco-signoff``) had just started when the
+session ended and were not rebuilt.
 
-* Release 1.1's routing ECO (8_fix), its extraction, timing ECO, final stage, views, sign-off run and project
-  checks.
-* Every stage of release 1.2's ECO (build/eco), its sign-off run and project checks.
-* ``make check-release-digests`` over the whole folder.
+Session of 2026-12-26, commit 1db559c, a new machine
+-----------------------------------------------------
+
+The machine had been replaced and /var/cache was empty, so release 1.1 was built again from nothing on a checkout
+of main, with build/ a link to an empty folder. The run was ``make global-route``, ``make route``, ``make fix``
+and ``make final views``, on the pinned 14 threads, beside the 1 GHz grade's stages up to placement for the first
+40 minutes and alone after that.
+
+==================  ==========  ==========
+stage               finished    time
+==================  ==========  ==========
+synthesis           13:10       1 min
+placement           13:24       13 min
+clock tree          13:32       8 min
+global route        13:52       20 min
+detailed route      14:59       67 min
+routing ECO         16:21       82 min
+timing ECO, final   16:27       6 min
+views               16:33       6 min
+==================  ==========  ==========
+
+``make check-release-digests`` (16:37) found all 18 of release 1.1's digested outputs equal to the release run's,
+and passed the stamp line of every release 1.1 stage. It read 39 passed and 24 failed: the 24 are release 1.2's
+ECO outputs and stamps (9 digests, 15 stamps), missing since build/eco/flow was not built. ``signoff run signoff/pscch_dec.toml --only
+slack,electrical -v`` on this database passed all 36 slack and 13 electrical items: setup +4.3 ps at SS, hold +2.6
+ps at FF, worst slew 290.5 ps at SS.
+
+Not done
+--------
+
+* Every stage of release 1.2's ECO (build/eco), its sign-off run and project checks, on either machine.
+* The whole sign-off run and the project checks of release 1.1 on the second machine.

@@ -72,19 +72,19 @@ run                             stage reached   LIST_SIZE  cells     WNS clk    
 ==============================  ==============  =========  ========  =========  ===========  ========  ========  ========  ======  ===========
 
 The sign-off runs' DRC figures count the deck's markers beyond a stock block's; the router left 24,684 in the
-first, 587 in the second, 13 in the release 1.0 run (2026-12-24-closure) and 0 after the routing ECO of
-the release 1.1 run (2026-12-25-routing-eco), and 0 after the ECO route of release 1.2 (2026-12-25-decode-fail-eco). The
-ECO rows' hold is the ECO session's own reading; the sign-off runs read +2.3 ps (release 1.0), +2.6 ps (release 1.1)
-and +2.5 ps (release 1.2, the run of 54e94dc; the ECO rows are that run's stages).
-The ECO apply stage's overflow was not measured (n/m): its incremental global route wrote no congestion report
-and printed no overflow figure. The cell counts of the synthesis runs are per module before flattening, and the placement's
-counts exclude taps and macros. The release rebuild row is release 1.1's detailed route rebuilt from an empty build folder, byte for byte the
-release run's. The 1 GHz timing row is release 1.2's final database timed with the 1 GHz grade's
-constraints (``clk`` 1.000 ns, ``cfg_clk`` 2.000 ns), with nothing built.
-The 1 GHz closure rows are the grade's attempts in order, at 1.000 ns: the release's stages, then the fitted
-wire RC with repair buffers joined to the decoder regions (stopped in global routing), then the grade's
-placement and clock-tree stages, then larger decoder regions with setup repair's buffers joined, the lower read
-selects' early clock tap and a resistance-aware global route. From the second attempt on, the estimates use the
-fitted wire RC. The fourth attempt's first global-route row is the release's repair rounds on its route, the second
-the grade's own; its sign-off row is the run of bda31d9 on a route that the router left with markers (its DRC column
-counts router markers; the deck found 390 beyond a stock block's).
+first, 587 in the second, 13 in the release 1.0 run (2026-12-24-closure) and 0 after the routing ECO of the release
+1.1 run (2026-12-25-routing-eco), and 0 after the ECO route of release 1.2 (2026-12-25-decode-fail-eco). The ECO
+rows' hold is the ECO session's own reading; the sign-off runs read +2.3 ps (release 1.0), +2.6 ps (release 1.1)
+and +2.5 ps (release 1.2, the run of 54e94dc; the ECO rows are that run's stages). The ECO apply stage's overflow
+was not measured (n/m): its incremental global route wrote no congestion report and printed no overflow figure. The
+cell counts of the synthesis runs are per module before flattening, and the placement's counts exclude taps and
+macros. The release rebuild row is release 1.1's detailed route rebuilt from an empty build folder, byte for byte
+the release run's. The 1 GHz timing row is release 1.2's final database timed with the 1 GHz grade's constraints
+(``clk`` 1.000 ns, ``cfg_clk`` 2.000 ns), with nothing built. The 1 GHz closure rows are the grade's attempts in
+order, at 1.000 ns: the release's stages, then the fitted wire RC with repair buffers joined to the decoder regions
+(stopped in global routing), then the grade's placement and clock-tree stages, then larger decoder regions with
+setup repair's buffers joined, the lower read selects' early clock tap and a resistance-aware global route. From
+the second attempt on, the estimates use the fitted wire RC. The fourth attempt's first global-route row is the
+release's repair rounds on its route, the second the grade's own; its sign-off row is the run of bda31d9 on a route
+that the router left with markers (its DRC column counts router markers; the deck found 390 beyond a stock
+block's).
