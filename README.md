@@ -60,7 +60,7 @@ and CI recomputes the stamps from the committed files (`make check-release-stamp
 | static IR drop | 3% per rail (4.5 and 3.4 mW per macro) | 1.99% (13.9 mV) | sign-off run, bda31d9 | 1.45%, 1.33% (4 and 3 mW) |
 | routing, DRC, LVS | clean | not clean: 5,552 router markers, 390 deck markers beyond a stock block's, 123 shorts, nearly all where the register file, processing element and sort regions meet | sign-off run, bda31d9 | pass |
 | sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 24 checks pass, antenna does not apply (the kit has no antenna rules), and routing, drc, lvs, slack (hold at FF and TT), electrical (two slews) and record are open, listed in signoff/pending, slack and electrical by those items | sign-off run on the tree of bda31d9 with its pending list | SIGNOFF PASS |
-| CI | about 20 minutes | 12 of 12 steps in 1,074 s from a clean clone with an empty HOME and environment | rehearsal of bda31d9 | |
+| CI | about 20 minutes | 12 of 12 steps in 1,590 s from a clean clone with an empty HOME and environment, beside the grade's detailed route on 14 threads (1,074 s on an idle machine, bda31d9) | rehearsal of 0e7c164 | |
 
 Slack figures rest on the SRAMs' typical views and are estimates, and every figure of attempt 4's route is taken on
 a route that the router left with markers, some of them shorts. Attempts 1 to 3 failed at global route on the
@@ -195,8 +195,9 @@ recomputes every released stage's content stamp from the committed files and hol
 flops beside the release's own, its placement after the function runs (`make 1ghz-ci-flow`), then `signoff run
 signoff/pscch_dec_1ghz.toml --early` on its placed database and `make 1ghz-check-floorplan`. It ends with a line
 `ci: N passed, N failed`. The function runs of both configurations go one after the other beside the flow, each
-share of the cores held by affinity. A rehearsal of `.ci/run` on bda31d9 from a clean clone with an empty HOME and
-environment passed 12 of 12 steps in 1,074 s; that of cc1a88e took 1,204 s (the release's flow to placement 770
+share of the cores held by affinity. A rehearsal of `.ci/run` on 0e7c164 from a clean clone with an empty HOME and
+environment passed 12 of 12 steps in 1,590 s beside a detailed route on 14 threads, that of bda31d9 in 1,074 s on
+an idle machine; that of cc1a88e took 1,204 s (the release's flow to placement 770
 s, the two function runs 161 s and 167 s, then the grade's placement 843 s on their share), and that of 516e8ba,
 before the grade, 917 s.
 
