@@ -74,9 +74,9 @@ views               16:33       6 min
 
 ``make check-release-digests`` (16:37) found all 18 of release 1.1's digested outputs equal to the release run's,
 and passed the stamp line of every release 1.1 stage. It read 39 passed and 24 failed: the 24 are release 1.2's
-ECO outputs and stamps (9 digests, 15 stamps), missing since build/eco/flow was not built. ``signoff run signoff/pscch_dec.toml --only
-slack,electrical -v`` on this database passed all 36 slack and 13 electrical items: setup +4.3 ps at SS, hold +2.6
-ps at FF, worst slew 290.5 ps at SS.
+ECO outputs and stamps (9 digests, 15 stamps), missing since build/eco/flow was not built. ``signoff run
+signoff/pscch_dec.toml --only slack,electrical -v`` on this database passed all 36 slack and 13 electrical items:
+setup +4.3 ps at SS, hold +2.6 ps at FF, worst slew 290.5 ps at SS.
 
 Not done
 --------

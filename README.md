@@ -197,9 +197,8 @@ signoff/pscch_dec_1ghz.toml --early` on its placed database and `make 1ghz-check
 `ci: N passed, N failed`. The function runs of both configurations go one after the other beside the flow, each
 share of the cores held by affinity. A rehearsal of `.ci/run` on 0e7c164 from a clean clone with an empty HOME and
 environment passed 12 of 12 steps in 1,590 s beside a detailed route on 14 threads, that of bda31d9 in 1,074 s on
-an idle machine; that of cc1a88e took 1,204 s (the release's flow to placement 770
-s, the two function runs 161 s and 167 s, then the grade's placement 843 s on their share), and that of 516e8ba,
-before the grade, 917 s.
+an idle machine; that of cc1a88e took 1,204 s (the release's flow to placement 770 s, the two function runs 161 s
+and 167 s, then the grade's placement 843 s on their share), and that of 516e8ba, before the grade, 917 s.
 
 `make signoff` builds everything from a clean checkout: synthesis, floorplan, power grid, scan flops, placement
 (with the scan-enable buffer tree), scan stitching, clock trees, global and detailed routing, the routing ECO
