@@ -220,12 +220,48 @@ views and ran the sign-off command and the project checks on them, and ``signoff
 
 signoff/pending lists routing, drc, lvs and record for the grade as whole checks, and slack and electrical by the
 items that miss, so that any other miss of the grade fails its run: ``hold/*/FF`` and ``hold/*/TT`` for the scan
-hop, and ``slew/*/*`` for the two slews. That run's report was not kept, so the item names are those of release
-1.1's sign-off items on the same tree (``signoff run signoff/pscch_dec.toml --only slack,electrical -v`` on the
-rebuilt release 1.1 database, 2026-12-26). There the hold check at an SI pin is timed alike in ``func`` and
-``shift`` (the worst hold endpoint at FF is the same SI pin in both modes, +2.6 ps), so the hop misses in both
-modes, and the worst slew reads the same at SS and FF and 98% of it at TT, so the key covers every corner and
-mode. The grade's sign-off run with these keys has not been made yet.
+hop, which misses in both modes, and ``slew/*/SS`` for the two slews, which are under the limit at TT (313.5 ps)
+and FF (312.8 ps at another pin, ``u_cfg_regs.cell_2952/B1``). The item names and states are those of the run
+below.
+
+Rebuild and sign-off run with these rows (2026-12-26, on 6ae6a3d with the slew row keyed as above). The grade was
+rebuilt from an empty folder on a new machine: ``make 1ghz-place``, then ``make 1ghz-global-route``, ``make
+1ghz-route`` and ``make 1ghz-final FIX_REROUTE=0``, each with ``GRADE_RELEASE_ODB=build/flow/6_stitch.odb``. The
+grade's stitch stage reads only the pin boxes of release 1.1's database. Release 1.1's stitched database was
+rebuilt beside it, with the digest that flow/release_digests.txt gives, and no release stage after the stitch
+places a pin (only flow/floorplan.tcl and flow/stitch.tcl do), so its pins are those of release 1.1's final
+database. That was read from the scripts and not compared, because release 1.1's final database (two and a half
+hours more of routing) was not rebuilt. The rebuild repeated attempt 4's figures: global route -4.66 ps, -7.59 ps
+TNS, hold +2.02 ps; the detailed route's seven rounds 30,472 down to 5,561 markers; the timing ECO 282 swaps,
++3.1 ps setup and -2.9 ps hold.
+
+``signoff run signoff/pscch_dec_1ghz.toml -v -j 14 --only`` with every check but frozen read, in 15 minutes::
+
+  SIGNOFF PARTIAL pscch_dec_1ghz (not signed off): 23 passed; open: routing, drc, lvs, slack, electrical, record;
+  not applicable: antenna, rebuilt, levels, faults; not run: frozen
+
+No check failed, and every figure of the bda31d9 run above came out the same (setup +3.106 ps, hold -3.126 ps at
+FF, 5,552 router markers, 390 deck markers, 123 shorts, 63,745 cells, 51.443%, 52.286 mW, 1.9924%). 32 of the 36
+slack items and 11 of the 13 electrical items passed (capacitance at most 15.31 fF against 23.04). The items open
+were exactly the rows' items::
+
+  fail hold/func/TT:   -0.00049 ns,  low_select[13]_reg/QN to g_llr_pointer[7].value[0]_reg/SI, 1 endpoint
+  fail hold/func/FF:   -0.003126 ns, the same path
+  fail hold/shift/TT:  -0.00049 ns,  the same path
+  fail hold/shift/FF:  -0.003126 ns, the same path
+  fail slew/func/SS:   2 pins over, cell_5484/A 0.3284 ns, cell_6156/A1 0.3263 ns (at most 0.32)
+  fail slew/shift/SS:  2 pins over, the same pins
+
+That run still had the slew row keyed ``slew/*/*``. With the row keyed ``slew/*/SS``, ``--only slack,electrical
+-v`` on the same database read the same six items open and nothing failed or stale.
+
+The same rows on the routed database before the timing ECO (``-D odb_stage=8_fix --only slack,electrical``) read
+SIGNOFF FAIL: setup/func/SS at -32.0 ps (96 endpoints) and slew at TT in both modes (2 pins) failed with no row
+over them, and the hold/*/TT row was named stale, since nothing fails under it there. So a miss beside the scan
+hop and the two slews fails the grade's run.
+
+Not run: the frozen check, and with it the whole sign-off run and its verdict, since release 1.1's final database
+was not rebuilt.
 
 What limits the grade
 ---------------------
