@@ -224,26 +224,25 @@ hop, which misses in both modes, and ``slew/*/SS`` for the two slews, which are 
 and FF (312.8 ps at another pin, ``u_cfg_regs.cell_2952/B1``). The item names and states are those of the run
 below.
 
-Rebuild and sign-off run with these rows (2026-12-26, on 6ae6a3d with the slew row keyed as above). The grade was
-rebuilt from an empty folder on a new machine: ``make 1ghz-place``, then ``make 1ghz-global-route``, ``make
-1ghz-route`` and ``make 1ghz-final FIX_REROUTE=0``, each with ``GRADE_RELEASE_ODB=build/flow/6_stitch.odb``. The
-grade's stitch stage reads only the pin boxes of release 1.1's database. Release 1.1's stitched database was
-rebuilt beside it, with the digest that flow/release_digests.txt gives, and no release stage after the stitch
-places a pin (only flow/floorplan.tcl and flow/stitch.tcl do), so its pins are those of release 1.1's final
-database. That was read from the scripts and not compared, because release 1.1's final database (two and a half
-hours more of routing) was not rebuilt. The rebuild repeated attempt 4's figures: global route -4.66 ps, -7.59 ps
-TNS, hold +2.02 ps; the detailed route's seven rounds 30,472 down to 5,561 markers; the timing ECO 282 swaps,
-+3.1 ps setup and -2.9 ps hold.
+Rebuild and sign-off run (2026-12-26, on the tree of 6ae6a3d). The grade was rebuilt from an empty folder on a new
+machine: ``make 1ghz-place``, then ``make 1ghz-global-route``, ``make 1ghz-route`` and ``make 1ghz-final
+FIX_REROUTE=0``, each with ``GRADE_RELEASE_ODB=build/flow/6_stitch.odb``. The grade's stitch stage reads only the
+pin boxes of release 1.1's database. Release 1.1's stitched database was rebuilt beside it, with the digest that
+flow/release_digests.txt gives, and no release stage after the stitch places a pin (only flow/floorplan.tcl and
+flow/stitch.tcl do), so its pins are those of release 1.1's final database. That was read from the scripts and not
+compared, because release 1.1's final database (two and a half hours more of routing) was not rebuilt. The rebuild
+repeated attempt 4's figures: global route -4.66 ps, -7.59 ps TNS, hold +2.02 ps; the detailed route's seven rounds
+30,472 down to 5,561 markers; the timing ECO 282 swaps, +3.1 ps setup and -2.9 ps hold.
 
 ``signoff run signoff/pscch_dec_1ghz.toml -v -j 14 --only`` with every check but frozen read, in 15 minutes::
 
   SIGNOFF PARTIAL pscch_dec_1ghz (not signed off): 23 passed; open: routing, drc, lvs, slack, electrical, record;
   not applicable: antenna, rebuilt, levels, faults; not run: frozen
 
-No check failed, and every figure of the bda31d9 run above came out the same (setup +3.106 ps, hold -3.126 ps at
-FF, 5,552 router markers, 390 deck markers, 123 shorts, 63,745 cells, 51.443%, 52.286 mW, 1.9924%). 32 of the 36
-slack items and 11 of the 13 electrical items passed (capacitance at most 15.31 fF against 23.04). The items open
-were exactly the rows' items::
+No check failed, and the figures of the bda31d9 run above came out the same where this run reports them (setup
++3.106 ps, hold -3.126 ps at FF, 5,552 router markers, 390 deck markers, 123 shorts, 63,745 cells, 51.443%, 52.286
+mW, 1.9924%). 32 of the 36 slack items and 11 of the 13 electrical items passed (capacitance at most 15.31 fF
+against 23.04). The items open were exactly the rows' items::
 
   fail hold/func/TT:   -0.00049 ns,  low_select[13]_reg/QN to g_llr_pointer[7].value[0]_reg/SI, 1 endpoint
   fail hold/func/FF:   -0.003126 ns, the same path
