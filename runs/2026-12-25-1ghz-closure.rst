@@ -240,9 +240,9 @@ repeated attempt 4's figures: global route -4.66 ps, -7.59 ps TNS, hold +2.02 ps
   not applicable: antenna, rebuilt, levels, faults; not run: frozen
 
 No check failed, and the figures of the bda31d9 run above came out the same where this run reports them (setup
-+3.106 ps, hold -3.126 ps at FF, 5,552 router markers, 390 deck markers, 123 shorts, 63,745 cells, 51.443%, 52.286
-mW, 1.9924%). 32 of the 36 slack items and 11 of the 13 electrical items passed (capacitance at most 15.31 fF
-against 23.04). The items open were exactly the rows' items::
++3.106 ps, hold -3.126 ps at FF, 5,552 router markers, 390 deck markers, 123 shorts, 63,745 cells, 51.443%,
+52.286 mW, 1.9924%). 32 of the 36 slack items and 11 of the 13 electrical items passed (capacitance at most
+15.31 fF against 23.04). The items open were exactly the rows' items::
 
   fail hold/func/TT:   -0.00049 ns,  low_select[13]_reg/QN to g_llr_pointer[7].value[0]_reg/SI, 1 endpoint
   fail hold/func/FF:   -0.003126 ns, the same path
@@ -256,7 +256,7 @@ That run still had the slew row keyed ``slew/*/*``. With the row keyed ``slew/*/
 
 The same rows on the routed database before the timing ECO (``-D odb_stage=8_fix --only slack,electrical``) read
 SIGNOFF FAIL: setup/func/SS at -32.0 ps (96 endpoints) and slew at TT in both modes (2 pins) failed with no row
-over them, and the hold/*/TT row was named stale, since nothing fails under it there. So a miss beside the scan
+over them, and the ``hold/*/TT`` row was named stale, since nothing fails under it there. So a miss beside the scan
 hop and the two slews fails the grade's run.
 
 Not run: the frozen check, and with it the whole sign-off run and its verdict, since release 1.1's final database
