@@ -115,7 +115,8 @@ reset          clock        edge   minimum length        budget  effect
 
 The core's own reset is the AND of both registered resets, except in the result register, which only ``rst_n``
 resets. After either reset the RE stream source must restart at a candidate boundary. The cycles at the ports
-around each reset are given in the interface description (PSCCH decoder interface, RE stream and AXI4-Lite).
+around each reset are given in the interface description (PSCCH decoder interface, RE stream and AXI4-Lite) and
+the specification (PSCCH decoder specification, Clocks and resets).
 
 Ports and budgets
 -----------------

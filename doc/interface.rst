@@ -127,7 +127,7 @@ clears it. When an event and a clearing write of its bit meet in one cycle, the 
 while IRQ_STATUS AND IRQ_ENABLE is not zero. DECODE_FAIL (from release 1.2) is set at the first ``cfg_clk`` edge
 after the ``clk`` edge that takes a failed result, and ``irq`` follows it in the same cycle when enabled.
 FRAME_ERROR is set at the first ``cfg_clk`` edge after the ``clk`` edge that loads the framing error's result
-into the output register, at either phase. A candidate that ``rst_n`` drops before then sets nothing.
+into the output register, at either phase. A candidate that ``rst_n`` drops before that load sets nothing.
 
 A read samples STATUS at the ``cfg_clk`` edge after it is taken. BUSY is 1 when the core was busy in either of
 the two ``clk`` cycles that end one and two edges before that edge, and RESULT changes only to a value that

@@ -240,9 +240,10 @@ cases as above, no channel interleaver), scrambled and QPSK mapped, and the next
 Pass schedule
 -------------
 
-At the ports, with ``res_ready`` high, each result is offered within 3,200 ``clk`` cycles per pass used after the
-later of its ``re_tlast`` and the offer of the result before it. A three-pass candidate therefore takes at most
-9,600 cycles, so the block sustains one candidate per 9,600 cycles, 23 per 250 us slot.
+At the ports, with ``res_ready`` high, each decoded result is offered within 3,200 ``clk`` cycles per pass used,
+and a framing error's result within 5, after the later of its ``re_tlast`` and the offer of the result before it.
+A three-pass candidate therefore takes at most 9,600 cycles, so the block sustains one candidate per 9,600
+cycles, 23 per 250 us slot.
 
 The cycle counts below are for N = 512, 12 PRBs by 3 symbols and the workload's mask, measured in unit
 simulations of the RTL. Other masks can take longer, because a frozen bit whose partner in its pair is an
