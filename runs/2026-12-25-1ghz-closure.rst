@@ -229,10 +229,10 @@ machine: ``make 1ghz-place``, then ``make 1ghz-global-route``, ``make 1ghz-route
 FIX_REROUTE=0``, each with ``GRADE_RELEASE_ODB=build/flow/6_stitch.odb``. The grade's stitch stage reads only the
 pin boxes of release 1.1's database. Release 1.1's stitched database was rebuilt beside it, with the digest that
 flow/release_digests.txt gives, and no release stage after the stitch places a pin (only flow/floorplan.tcl and
-flow/stitch.tcl do), so its pins are those of release 1.1's final database. That was read from the scripts and not
-compared, because release 1.1's final database (two and a half hours more of routing) was not rebuilt. The rebuild
-repeated attempt 4's figures: global route -4.66 ps, -7.59 ps TNS, hold +2.02 ps; the detailed route's seven rounds
-30,472 down to 5,561 markers; the timing ECO 282 swaps, +3.1 ps setup and -2.9 ps hold.
+flow/stitch.tcl do), so its pins are those of release 1.1's final database; the whole run below compares the two
+stitches. The rebuild repeated attempt 4's figures: global route -4.66 ps, -7.59 ps TNS, hold +2.02 ps; the
+detailed route's seven rounds 30,472 down to 5,561 markers; the timing ECO 282 swaps, +3.1 ps setup and -2.9 ps
+hold.
 
 ``signoff run signoff/pscch_dec_1ghz.toml -v -j 14 --only`` with every check but frozen read, in 15 minutes::
 
@@ -259,8 +259,21 @@ SIGNOFF FAIL: setup/func/SS at -32.0 ps (96 endpoints) and slew at TT in both mo
 over them, and the ``hold/*/TT`` row was named stale, since nothing fails under it there. So a miss beside the scan
 hop and the two slews fails the grade's run.
 
-Not run: the frozen check, and with it the whole sign-off run and its verdict, since release 1.1's final database
-was not rebuilt.
+Whole sign-off run (2026-12-27, on the tree of f62eca1, the same machine and build folder). Release 1.1's routing
+ECO, timing ECO and final stage were rebuilt on their 14 threads (``make fix final``, 02:28 to 04:42), and its
+8_fix.odb, 8_fix.spef (without its ``*DATE`` line), 8_eco.odb and 9_final.odb equal the release run's digests in
+flow/release_digests.txt. ``make 1ghz-stitch`` then ran the grade's stitch stage again from that final database,
+the one the make file names: the stage's stamp changed and the stage ran, and its database came out byte for byte
+the one stitched from release 1.1's stitched database (md5 4cf3fbbd...), with the same chains file. So the pins
+agree, and the grade's later databases, built on the first stitch, stand as they are: each stage's stamp holds
+its inputs' content, which did not change.
+``signoff run signoff/pscch_dec_1ghz.toml -v -j 14`` then ran every check, in 20 minutes::
+
+  SIGNOFF OPEN pscch_dec_1ghz (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical, record;
+  not applicable: antenna, rebuilt, levels, faults
+
+frozen passed 4 of 4 items. No check failed, the items open were the six above and the whole checks of the
+rows, and the figures listed above came out the same.
 
 What limits the grade
 ---------------------
