@@ -4,7 +4,7 @@ Release run from an empty build folder
 Release 1.2's sign-off run copied the development build folder, so no stage of its ECO had been rebuilt from a
 clean checkout. This record follows the release run that rebuilds releases 1.1 and 1.2 from an empty build
 folder, stage by stage, and holds every netlist, database and SPEF that it makes to the digests of the release
-runs in flow/release_digests.txt (SPEF without its *DATE line; the GDS carries its write time and is left out).
+runs in flow/release_digests.txt (SPEF without its \*DATE line; the GDS carries its write time and is left out).
 The released stages run on the thread counts fixed in the make files (14 for release 1.1's stages), whatever
 NUM_THREADS says. The run may span sessions: each stage's content stamp tells make what is left.
 
@@ -33,7 +33,7 @@ scan stitch         22:55       build/flow/6_stitch.odb                 equal
 clock tree          23:01       build/flow/7_cts.odb                    equal
 global route        23:15       build/flow/8_grt.odb                    equal
 detailed route      00:24       build/flow/8_route.odb                  equal
-extraction          00:24       build/flow/8_route.spef (no *DATE)      equal
+extraction          00:24       build/flow/8_route.spef (no \*DATE)     equal
 ==================  ==========  ======================================  ==========
 
 Times are UTC. All 11 outputs so far equal their release run's digests, compared by md5sum against
@@ -78,8 +78,48 @@ ECO outputs and stamps (9 digests, 15 stamps), missing since build/eco/flow was 
 signoff/pscch_dec.toml --only slack,electrical -v`` on this database passed all 36 slack and 13 electrical items:
 setup +4.3 ps at SS, hold +2.6 ps at FF, worst slew 290.5 ps at SS.
 
+Sessions of 2026-12-26/27, commits 6ae6a3d and f62eca1, a third machine
+------------------------------------------------------------------------
+
+The machine had been replaced again, and release 1.1 was built from an empty folder on a checkout of main beside
+the 1 GHz grade's rebuild, on the pinned 14 threads. The build folder outlived the first session, so the second
+went on from the stages it held.
+
+====================  ================  ==========
+stage                 finished          time
+====================  ================  ==========
+synthesis to stitch   12-26 19:54       20 min
+clock tree            12-26 20:04       10 min
+global route          12-26 20:29       25 min
+detailed route        12-27 00:41       91 min
+extraction            12-27 02:29       1 min
+routing ECO           12-27 04:33       123 min
+timing ECO, final     12-27 04:42       9 min
+views                 12-27 05:12       6 min
+====================  ================  ==========
+
+The detailed route waited for the grade's route and its sign-off items, and the routing ECO for the next
+session; both then ran alone. The routing ECO took 123 minutes here against 82 on the second machine, with an
+equal output, and a CI rehearsal took 2,041 s here against 1,074 s on an earlier machine: this machine is slower.
+
+``make check-release-digests`` (05:13) found all 18 of release 1.1's digested outputs equal to the release run's,
+and read 35 passed and 28 failed. 24 of the failures are release 1.2's ECO outputs and stamps, missing since
+build/eco/flow was not built. The other 4 are release 1.1's own: the stamps of the Liberty views at SS, FF and TT
+and of the views check, whose inputs pscch_dec.model.sdc, pscch_dec.func.sdc and pscch_dec.shift.sdc differ from
+the release run's, though the final database they are written from is equal. These files are write_sdc's output of
+constraints/func.sdc and constraints/shift.sdc, which source the sign-off installation's /opt/signoff/sdc.tcl, and
+that helper picks each port's reference register (``-reference_pin``, the register nearest the mean clock arrival
+at every corner). The helper is not among the stamps' inputs. The SDC written here names
+``u_cfg_regs.read_response_error_reg/CLK`` and ``u_scl.u_regfile.sums_rdata[10]_reg/CLK``; the release run's files
+are not kept, only their digests, so what differs in them was not found. The second machine's rebuild had these
+four stamps equal.
+
+Release 1.2's ECO stages (``make eco-views``) started at 05:13 and were stopped in the ECO's detailed route, which
+took 92 minutes in release 1.2's run and could not end inside the session.
+
 Not done
 --------
 
-* Every stage of release 1.2's ECO (build/eco), its sign-off run and project checks, on either machine.
-* The whole sign-off run and the project checks of release 1.1 on the second machine.
+* Every stage of release 1.2's ECO (build/eco), its sign-off run and project checks, on any of the three machines.
+* The whole sign-off run and the project checks of release 1.1 on the second and third machines.
+* The cause of the views' SDC that differ on the third machine.
