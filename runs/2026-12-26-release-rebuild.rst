@@ -114,12 +114,16 @@ at every corner). The helper is not among the stamps' inputs. The SDC written he
 are not kept, only their digests, so what differs in them was not found. The second machine's rebuild had these
 four stamps equal.
 
-Release 1.2's ECO stages (``make eco-views``) started at 05:13 and were stopped in the ECO's detailed route, which
-took 92 minutes in release 1.2's run and could not end inside the session.
+Release 1.2's ECO stages (``make eco-views``) started at 05:13. The ECO's synthesis netlist and its apply stage's
+database (build/eco/flow/1_synth.v, 2_apply.odb) equal their digests, by md5sum against flow/release_digests.txt,
+and the ECO's detailed route left 25,039 markers after its first round (22 minutes), as in release 1.2's run. The
+route was stopped at 05:48 in its second round: it took 92 minutes in release 1.2's run, and at this machine's
+speed it and the stages after it could not end inside the session.
 
 Not done
 --------
 
-* Every stage of release 1.2's ECO (build/eco), its sign-off run and project checks, on any of the three machines.
+* Release 1.2's ECO from its detailed route on (route, extraction, timing ECO, final stage, views), its sign-off
+  run and project checks, on any of the three machines.
 * The whole sign-off run and the project checks of release 1.1 on the second and third machines.
 * The cause of the views' SDC that differ on the third machine.
