@@ -26,17 +26,8 @@ PERIOD_NS = "1.111"
 CASE_SETS = ("single", "workload", "levels")
 RUNS = (("single", "pass_cycles"), ("workload", "candidate_cycles"))
 
-# The kit's clock gate as a latch, since the kit ships no model that Verilator can run
-CLOCK_GATE_MODEL = """module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA, SE, CLK;
-  reg enabled;
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enabled = ENA | SE;
-  assign GCLK = CLK & enabled;
-endmodule
-"""
+# The clock gate's model for Verilator, the one that scripts/survivor_loop.tcl also builds with
+CLOCK_GATE_MODEL = os.path.join(REPOSITORY, "sim", "clock_gate_model.v")
 
 
 def positions_mask(positions):
@@ -112,14 +103,10 @@ def bench_sources(list_size, folder):
     with open(copy, "w") as handle:
         handle.write(text.replace(default, f"parameter int LIST_SIZE = {list_size}\n"))
 
-    clock_gate = os.path.join(folder, "clock_gate_model.v")
-    with open(clock_gate, "w") as handle:
-        handle.write(CLOCK_GATE_MODEL)
-
     rtl = [copy if file == "rtl/pscch_dec.sv" else os.path.join(SOURCES, file) for file in design["files"]]
     models = [os.path.join(REPOSITORY, model) for macro in macros if macro["name"] in design["macros"]
               for model in macro["model"]]
-    return rtl + list(dict.fromkeys(models)) + [clock_gate, os.path.join(SOURCES, "tb", "pscch_dec_tb.sv")]
+    return rtl + list(dict.fromkeys(models)) + [CLOCK_GATE_MODEL, os.path.join(SOURCES, "tb", "pscch_dec_tb.sv")]
 
 
 def build_bench(list_size, jobs):

@@ -9,32 +9,16 @@ proc check {name ok figure} {
   return $ok
 }
 
-# Clock gate model for Verilator, which cannot run the kit's table-based one
-proc write_clock_gate {path} {
-  set file [open $path w]
-  puts $file "module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA, SE, CLK;
-  reg enabled;
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enabled = ENA | SE;
-  assign GCLK = CLK & enabled;
-endmodule"
-  close $file
-}
-
 proc main {out_dir} {
   file mkdir $out_dir
   cd $::root
   set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "design.json"}]
   set files [exec python3 -c {import json, sys; design = json.load(open(sys.argv[1]))
 print(" ".join(design["files"] + design["bench"]["files"]))} $design]
-  write_clock_gate $out_dir/clock_gate_model.v
   set jobs [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 2}]
   if {[catch {exec verilator --binary --timing -j $jobs --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       -Wno-UNOPTFLAT -Wno-MODDUP --top-module pscch_dec_tb -Mdir $out_dir/obj -o bench \
-      {*}$files sim/fakeram_array.v sim/fakeram_256x128.v sim/fakeram7_64x256.v $out_dir/clock_gate_model.v \
+      {*}$files sim/fakeram_array.v sim/fakeram_256x128.v sim/fakeram7_64x256.v sim/clock_gate_model.v \
       scripts/survivor_loop.sv \
       > $out_dir/build.log 2>@1} message]} {
     puts [exec tail -20 $out_dir/build.log]
