@@ -259,21 +259,22 @@ SIGNOFF FAIL: setup/func/SS at -32.0 ps (96 endpoints) and slew at TT in both mo
 over them, and the ``hold/*/TT`` row was named stale, since nothing fails under it there. So a miss beside the scan
 hop and the two slews fails the grade's run.
 
-Whole sign-off run (2026-12-27, on the tree of f62eca1, the same machine and build folder). Release 1.1's routing
-ECO, timing ECO and final stage were rebuilt on their 14 threads (``make fix final``, 02:28 to 04:42), and its
+Whole sign-off run (2026-12-27, the same machine and build folder). Release 1.1's routing ECO, timing ECO and
+final stage were rebuilt on their 14 threads on the tree of f62eca1 (``make fix final``, 02:28 to 04:42), and its
 8_fix.odb, 8_fix.spef (without its ``*DATE`` line), 8_eco.odb and 9_final.odb equal the release run's digests in
 flow/release_digests.txt. ``make 1ghz-stitch`` then ran the grade's stitch stage again from that final database,
 the one the make file names: the stage's stamp changed and the stage ran, and its database came out byte for byte
 the one stitched from release 1.1's stitched database (md5 4cf3fbbd...), with the same chains file. So the pins
 agree, and the grade's later databases, built on the first stitch, stand as they are: each stage's stamp holds
 its inputs' content, which did not change.
-``signoff run signoff/pscch_dec_1ghz.toml -v -j 14`` then ran every check, in 20 minutes::
+``signoff run signoff/pscch_dec_1ghz.toml -v -j 14`` then ran every check on the tree of d485e3e (f62eca1 and a
+README row), in 20 minutes::
 
   SIGNOFF OPEN pscch_dec_1ghz (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical, record;
   not applicable: antenna, rebuilt, levels, faults
 
-frozen passed 4 of 4 items. No check failed, the items open were the six above and the whole checks of the
-rows, and the figures listed above came out the same.
+frozen passed 4 of 4 items. No check failed. The items open were the six above, and routing, drc, lvs and record
+as whole checks under their rows; the figures listed above came out the same.
 
 What limits the grade
 ---------------------

@@ -78,8 +78,8 @@ ECO outputs and stamps (9 digests, 15 stamps), missing since build/eco/flow was 
 signoff/pscch_dec.toml --only slack,electrical -v`` on this database passed all 36 slack and 13 electrical items:
 setup +4.3 ps at SS, hold +2.6 ps at FF, worst slew 290.5 ps at SS.
 
-Sessions of 2026-12-26/27, commits 6ae6a3d and f62eca1, a third machine
-------------------------------------------------------------------------
+Sessions of 2026-12-26/27, commits 6ae6a3d to d485e3e, a third machine
+-----------------------------------------------------------------------
 
 The machine had been replaced again, and release 1.1 was built from an empty folder on a checkout of main beside
 the 1 GHz grade's rebuild, on the pinned 14 threads. The build folder outlived the first session, so the second

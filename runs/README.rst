@@ -75,7 +75,7 @@ run                             stage reached   LIST_SIZE  cells     WNS clk    
 
 The grade's second sign-off run row is its rebuild of 2026-12-26 on the tree of 6ae6a3d, every check but frozen,
 and the third the whole run of 2026-12-27 on the same database, with release 1.1's final database rebuilt on the
-tree of f62eca1 (2026-12-25-1ghz-closure); both read the first's figures.
+tree of f62eca1 and the run on that of d485e3e (2026-12-25-1ghz-closure); both read the first's figures.
 
 The sign-off runs' DRC figures count the deck's markers beyond a stock block's; the router left 24,684 in the
 first, 587 in the second, 13 in the release 1.0 run (2026-12-24-closure) and 0 after the routing ECO of the release
