@@ -60,7 +60,7 @@ and CI recomputes the stamps from the committed files (`make check-release-stamp
 | static IR drop | 3% per rail (4.5 and 3.4 mW per macro) | 1.99% (13.9 mV) | sign-off run, bda31d9 | 1.45%, 1.33% (4 and 3 mW) |
 | routing, DRC, LVS | clean | not clean: 5,552 router markers, 390 deck markers beyond a stock block's, 123 shorts, nearly all where the register file, processing element and sort regions meet | sign-off run, bda31d9 | pass |
 | sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 24 checks pass, antenna does not apply (the kit has no antenna rules), and routing, drc, lvs, slack (hold at FF and TT, both modes), electrical (two slews at SS, both modes) and record are open, listed in signoff/pending, slack and electrical by those items | sign-off run on the tree of bda31d9 with its pending list; the whole run again on the grade rebuilt from an empty folder (trees of 6ae6a3d to d485e3e) read SIGNOFF OPEN with the same 24 checks passing, the same items open and none failed (runs/2026-12-25-1ghz-closure.rst) | SIGNOFF PASS |
-| CI | about 20 minutes | 12 of 12 steps in 2,041 s from a clean clone with an empty HOME and environment, on an otherwise idle machine, of which the release's flow to placement took 1,301 s and the grade's placement 1,499 s (1,074 s in all on an idle machine, bda31d9) | rehearsal of f62eca1 | |
+| CI | about 20 minutes | 12 of 12 steps in 2,413 s from a clean clone with an empty HOME and environment, on an otherwise idle machine, of which the release's flow to placement took 1,548 s and the grade's placement 1,796 s (2,041 s for f62eca1 on the same machine, 1,074 s on an idle earlier machine, bda31d9) | rehearsal of 6f0351f | |
 
 Slack figures rest on the SRAMs' typical views and are estimates, and every figure of attempt 4's route is taken on
 a route that the router left with markers, some of them shorts. Attempts 1 to 3 failed at global route on the
